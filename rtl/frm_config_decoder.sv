@@ -8,6 +8,7 @@ module frm_config_decoder
 
   // packets from port 0
   input  logic                packet_accept,
+  input  logic                packet_open,               // port 0's registered ready
   input  logic [DESC_W-1:0]   packet_data,
   output logic                config_free,
 
@@ -37,9 +38,13 @@ module frm_config_decoder
   logic [DESC_W-1:0] packet;
   logic packet_clk;
 
+  // Port 0's ready is high only while no packet is held: an accepted packet closes the ready at the edge
+  // that sets packet_valid, and config_free keeps it closed until the packet is answered or injected. The
+  // register therefore follows the pins on every ready cycle and holds the accepted packet, and the gate
+  // opens on a register alone, with no path from the pins.
   frm_clock_gate u_packet_gate (
     .clk        (clk),
-    .enable     (packet_accept),
+    .enable     (packet_open),
     .test_enable(scan_en),
     .gated_clk  (packet_clk)
   );

@@ -58,8 +58,11 @@ module frm_port_intake
   assign take_drop = accept && !take_data && !config_accept;
 
   // SLICE REGISTER
-  // An injection waits while the ready is high, so the registered ready alone selects the source and
-  // the late transfer decode only reaches the clock gate.
+  // An injection waits while the ready is high, so the registered ready alone selects the source. The
+  // clock gate opens on registered signals only: the ready is high only while the slice register is empty
+  // (it closes whenever slice_valid_next is set), so the register follows the pins on every ready cycle and
+  // holds what it took once the ready closes. The late transfer decode from the pins then reaches only
+  // slice_valid, and no input path ends at the gate.
   logic slice_load;
   logic slice_clk;
 
@@ -79,7 +82,7 @@ module frm_port_intake
 
   frm_clock_gate u_slice_gate (
     .clk        (clk),
-    .enable     (slice_load),
+    .enable     (desc_ready || load_inject),
     .test_enable(scan_en),
     .gated_clk  (slice_clk)
   );

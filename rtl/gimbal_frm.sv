@@ -234,6 +234,7 @@ module gimbal_frm
     .reset            (reset),
     .scan_en          (scan_en),
     .packet_accept    (config_accept),
+    .packet_open      (desc0_ready),
     .packet_data      (desc0_data),
     .config_free      (config_free),
     .inject_valid     (inject_valid),

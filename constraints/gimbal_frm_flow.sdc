@@ -91,6 +91,22 @@ if {$::sdc_mode eq "flow"} {
   set_multicycle_path -hold 11 -from $scan_controls
 }
 
+# A slice's scan_in reaches only the SI pin of its chain's first flop, and the top's scan_out ports only the
+# slices' last flops, so these paths carry data only while scan_en selects SI, which is shift, where clk runs at
+# 10 ns and the shift mode times them with no exception. In the at-speed modes scan_en is held low by case
+# analysis, which cuts them. The flow times them at 0.840 ns, where the lockup latch ahead of each slice chain
+# leaves half a cycle, so it gives them the same 12 cycles as the scan controls; hold is still repaired at the
+# launch edge.
+if {$::sdc_mode eq "flow"} {
+  set slice_scan_inputs [get_pins -quiet u_slice*/scan_in*]
+  if {[llength $slice_scan_inputs]} {
+    set_multicycle_path -setup 12 -through $slice_scan_inputs
+    set_multicycle_path -hold 11 -through $slice_scan_inputs
+  }
+  set_multicycle_path -setup 12 -to [get_ports scan_out[*]]
+  set_multicycle_path -hold 11 -to [get_ports scan_out[*]]
+}
+
 # TAP PORTS
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tck_reference -max $tap_budget [get_ports {tms tdi}]

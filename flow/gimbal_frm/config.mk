@@ -111,6 +111,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
+export PROJECT_FLOW_SCRIPTS = $(TOP_PROJECT)/flow/scripts
+
+# Port registers are held within 30 ps of the mean clock arrival after the tree, inside sign-off's 42 ps.
+export PORT_SKEW_WINDOW_PS = 30
 
 # The stock repair after the tree runs before the SDC is read again, so it is skipped and cts_repair.tcl
 # repairs instead.

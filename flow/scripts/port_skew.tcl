@@ -1,0 +1,232 @@
+# PORT REGISTER ARRIVALS
+# Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival at every corner
+# (signoff help timing, clocks). The tree builder balances sinks by its own clusters and left the port registers
+# under the slices about 60 ps before the mean. This step delays the early ones after the tree is built: each
+# early group on one leaf net gets a buffer of its own ahead of its clock pins, and the step repeats until every
+# port register is within the window or none is early. A late register moves to the leaf net, among those whose
+# driver stands within 40 um, whose registers sit nearest the mean. Moving late registers up the tree instead
+# was tried and slowed the nets they joined, which made other registers later still.
+# Sourced in the clock-tree hook after the SDC, so at_mean_arrival's procedures are loaded.
+set ::port_skew_window [expr {$::env(PORT_SKEW_WINDOW_PS) * 1e-12}]
+set port_skew_window $::port_skew_window
+set port_skew_rounds 4
+
+# Registers on port paths, found in the netlist: forward from each data input through combinational cells to
+# the first register, and backward from each data output to the last. Macros and clock gates end the search.
+# The scan and TAP ports are left out: the scan controls are constants by case analysis in the at-speed modes,
+# which cuts the scan paths too, and shift and the TAP run at 10 and 20 ns, where the window is 0.5 and 1 ns.
+proc port_skew_is_register {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
+}
+
+proc port_skew_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set visited {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk tck rst_n trst_n scan_mode scan_en tms tdi tdo}
+      || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend queue [list forward $net]
+    } else {
+      lappend queue [list backward $net]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if {[dict exists $visited $direction,[$net getId]]} {
+      continue
+    }
+    dict set visited $direction,[$net getId] 1
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set output [$iterm isOutputSignal]
+      if {($direction eq "forward" && $output) || ($direction eq "backward" && !$output)} {
+        continue
+      }
+      if {[port_skew_is_register $master]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [$other isOutputSignal] == $output} {
+          continue
+        }
+        lappend queue [list $direction [$other getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# {instance {corner offset}} for the port registers on clk, with offset = arrival - mean in seconds.
+proc port_skew_offsets {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict set offsets [$inst getName] $corner [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  return $offsets
+}
+
+# {net id {offset ...}}: the worst offset of every register on each leaf net, all registers counted.
+proc port_skew_leaf_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set worst 0
+    dict for {corner time} $corners {
+      set offset [expr {$time - [dict get $means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    dict lappend leaves [$net getId] $worst
+  }
+  return $leaves
+}
+
+# Moves a late clock pin to the nearby leaf net whose registers sit nearest the mean, if they sit inside the
+# window and at least 5 ps nearer than the pin's own offset; 1 if it moved.
+proc port_skew_move {block clock_pin own leaves} {
+  lassign [[$clock_pin getInst] getLocation] x y
+  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+  set current [[$clock_pin getNet] getId]
+  set best ""
+  set best_score 0
+  dict for {net_id offsets} $leaves {
+    if {$net_id == $current || [llength $offsets] > 24} {
+      continue
+    }
+    set net [odb::dbNet_getNet $block $net_id]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      continue
+    }
+    set score [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best eq "" || $best_score > min($::port_skew_window, $own - 5e-12)} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  return 1
+}
+
+proc port_skew_worst {offsets} {
+  set early 0
+  set late 0
+  dict for {inst corners} $offsets {
+    dict for {corner offset} $corners {
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+    }
+  }
+  return [list $early $late]
+}
+
+# A buffer between a leaf net and the given clock pins, placed at their centre and sized by their number so
+# that the clock-pin slew stays low; legalised after the last round.
+proc port_skew_buffer {block clock_pins} {
+  set loads [llength $clock_pins]
+  set cell [expr {$loads <= 6 ? "BUFx2_ASAP7_75t_R" : ($loads <= 14 ? "BUFx4_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R")}]
+  set master [[ord::get_db] findMaster $cell]
+  set index [incr ::port_skew_count]
+  set buffer [odb::dbInst_create $block $master port_skew_buf_$index]
+  set net [odb::dbNet_create $block port_skew_net_$index]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach pin $clock_pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set source [[lindex $clock_pins 0] getNet]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]
+  $buffer setPlacementStatus PLACED
+}
+set ::port_skew_count 0
+
+set port_registers [port_skew_registers]
+utl::info FLW 981 "[dict size $port_registers] registers on port paths"
+set block [ord::get_db_block]
+for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+  estimate_parasitics -placement
+  set offsets [port_skew_offsets $port_registers]
+  lassign [port_skew_worst $offsets] early late
+  utl::info FLW 982 [format "round %d: port registers from %.1f to %.1f ps of the mean clock arrival" \
+    $round [expr {$early * 1e12}] [expr {$late * 1e12}]]
+  set early_groups {}
+  set late_pins {}
+  dict for {name corners} $offsets {
+    set offset [tcl::mathfunc::min {*}[dict values $corners]]
+    set most [tcl::mathfunc::max {*}[dict values $corners]]
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {$offset < -$port_skew_window && $most < $port_skew_window / 2} {
+      dict lappend early_groups [[$clock_pin getNet] getId] $clock_pin
+    } elseif {$most > $port_skew_window && $offset > -$port_skew_window / 2} {
+      lappend late_pins [list $clock_pin $most]
+    }
+  }
+  if {![dict size $early_groups] && ![llength $late_pins]} {
+    break
+  }
+  dict for {net_id clock_pins} $early_groups {
+    port_skew_buffer $block $clock_pins
+  }
+  set moved 0
+  if {[llength $late_pins]} {
+    set leaves [port_skew_leaf_offsets]
+    foreach late $late_pins {
+      incr moved [port_skew_move $block {*}$late $leaves]
+    }
+  }
+  utl::info FLW 983 "round $round: [dict size $early_groups] buffers ahead of early groups,\
+    $moved of [llength $late_pins] late registers moved to a nearer leaf net"
+  if {![dict size $early_groups] && $moved == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [port_skew_worst [port_skew_offsets $port_registers]] early late
+utl::info FLW 984 [format "port registers from %.1f to %.1f ps of the mean clock arrival, window %.0f ps" \
+  [expr {$early * 1e12}] [expr {$late * 1e12}] [expr {$port_skew_window * 1e12}]]

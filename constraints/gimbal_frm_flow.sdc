@@ -146,6 +146,14 @@ if {$::sdc_mode in {func bist}} {
   }
 }
 
+# The scan_out ports are tied low in the RTL and carry the slices' last flops only once the chains are stitched.
+# The tester reads them in shift alone, where the shift mode times them at 10 ns, so the functional and at-speed
+# BIST modes do not time them. Run T06's sign-off timed them at 0.840 ns from the slices' last flops and
+# missed by 270 ps.
+if {$::sdc_mode in {func bist}} {
+  set_false_path -to [get_ports scan_out[*]]
+}
+
 # TAP PORTS
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tck_reference -max $tap_budget [get_ports {tms tdi}]

@@ -112,6 +112,13 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The 14 clock gates' trees hang below the register tree's leaves, and the stock tree clocked them up to two
+# levels late, which took 3,782 hold buffers after the tree (run T07). -balance_levels evens the levels across
+# the gates. Long branches across the slices were buffered only after balancing, by the clock net repair, and
+# reached the south band up to 120 ps late; -distance_between_buffers makes the tree builder buffer them itself.
+# On T07's placement the two together left 723 hold buffers, with setup and hold met after the tree's repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels \
+  -distance_between_buffers 60
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)

@@ -35,7 +35,8 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
   -offset [expr {$first_column - $pair_offset - $core_left}] -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default stacked arrays put V6 cuts 34 nm apart, inside the deck's V6 spacing (run T06: 21,838 markers).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default M8 to M9 via arrays break the deck's cut spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-place top-cts top-grt top top-power-sources top-picture
+.PHONY: top-synth top-place top-cts top-grt top-base top top-power-sources top-picture
 
 # The slice is read as its abstract and its slow timing view, which the slice flow writes.
 top-synth: $(TOP_SLICE_VIEWS)/frm_slice.lef $(TOP_SLICE_VIEWS)/frm_slice_slow.lib
@@ -38,10 +38,36 @@ top-grt: top-cts
 	$(TOP_ORFS) grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_OUT)/grt.odb
 
-top: top-grt
+top-base: top-grt
 	$(TOP_ORFS) finish
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+
+# ECO
+# Repair on the routed top, written as a flow variant of its own as on the slice, so that the routed base stays
+# as the flow left it. TOP_ECO=0 takes the base instead.
+TOP_ECO ?= 1
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+		$(TOP_ROOT)/flow/scripts/eco.tcl
+	rm -rf $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+
+ifeq ($(TOP_ECO),1)
+TOP_FINAL = $(TOP_ECO_RESULTS)
+else
+TOP_FINAL = $(TOP_RESULTS)
+endif
+
+top: top-base
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds)
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
+	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
 
 # Bump feed points for the sign-off power check, read from the M9 straps into the file that the top's
 # sign-off configuration includes. The straps are laid with the floorplan's grid, and nothing later moves them.
@@ -55,3 +81,9 @@ top-picture: $(TOP_OUT)/final.odb
 	  openroad -gui -no_init $(TOP_DIR)/picture.tcl
 	convert $(TOP_OUT)/final_full.png -resize 1200x -colors 64 $(TOP_OUT)/final.png
 	rm $(TOP_OUT)/final_full.png
+
+# Everything that reads the final top reads the repaired one.
+ifeq ($(TOP_ECO),1)
+scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
+	clock-levels: private TOP_RESULTS = $(TOP_ECO_RESULTS)
+endif

@@ -4,12 +4,13 @@
 # under the slices about 60 ps before the mean. This step delays the early ones after the tree is built: each
 # early group on one leaf net gets a buffer of its own ahead of its clock pins, and the step repeats until every
 # port register is within the window or none is early. A late register moves to the leaf net, among those whose
-# driver stands within 40 um, whose registers sit nearest the mean. Moving late registers up the tree instead
-# was tried and slowed the nets they joined, which made other registers later still.
+# driver stands within 40 um, whose registers sit nearest the mean. Moving single late registers up the tree
+# instead was tried and slowed the nets they joined, which made other registers later still; a late group moves
+# up as a whole (LATE SUBTREES below).
 # Sourced in the clock-tree hook after the SDC, so at_mean_arrival's procedures are loaded.
 set ::port_skew_window [expr {$::env(PORT_SKEW_WINDOW_PS) * 1e-12}]
 set port_skew_window $::port_skew_window
-set port_skew_rounds 4
+set port_skew_rounds 8
 
 # Registers on port paths, found in the netlist: forward from each data input through combinational cells to
 # the first register, and backward from each data output to the last. Macros and clock gates end the search.
@@ -174,6 +175,111 @@ proc port_skew_move {block clock_pin own leaves} {
   return 1
 }
 
+# LATE SUBTREES
+# A group of registers that all hang late below one tree cell, as where a branch crosses a slice to reach the
+# south band, cannot move to a nearby leaf net, since its neighbours are just as late. The step instead lifts
+# the clock input of the highest tree cell whose registers are all late onto the net one level up. The cell keeps
+# its clock source, because only buffers are passed.
+proc port_skew_tree_cell {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc port_skew_clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# {name {earliest latest}} for every register on clk
+proc port_skew_all_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set all {}
+  dict for {pin corners} $pins {
+    set offsets {}
+    dict for {corner time} $corners {
+      lappend offsets [expr {$time - [dict get $means $corner]}]
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    dict set all [$inst getName] [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  return $all
+}
+
+# The earliest offset of the registers below a tree cell
+proc port_skew_subtree_earliest {cell all} {
+  set earliest 1
+  set queue [list $cell]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[dict exists $all [$load_inst getName]]} {
+        set earliest [expr {min($earliest, [lindex [dict get $all [$load_inst getName]] 0])}]
+      } elseif {![[$load_inst getMaster] isBlock] && [port_skew_tree_cell $load_inst]} {
+        lappend queue $load_inst
+      }
+    }
+  }
+  return $earliest
+}
+
+# The tree cell above a tree cell, or NULL at a clock gate's output or the port
+proc port_skew_parent {cell} {
+  set net [[port_skew_clock_input $cell] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# Lifts the highest all-late tree cell above a late register by one level; 1 if it did.
+proc port_skew_lift {register all lifted} {
+  upvar $lifted done
+  set cell [[[$register findITerm CLK] getNet] getFirstOutput]
+  if {$cell eq "NULL"} {
+    return 0
+  }
+  set cell [$cell getInst]
+  if {![port_skew_tree_cell $cell] || [port_skew_subtree_earliest $cell $all] < $::port_skew_window / 2} {
+    return 0
+  }
+  while {1} {
+    set parent [port_skew_parent $cell]
+    if {$parent eq "NULL" || [port_skew_subtree_earliest $parent $all] < $::port_skew_window / 2} {
+      break
+    }
+    set cell $parent
+  }
+  if {[dict exists $done [$cell getName]]} {
+    return 0
+  }
+  set above [port_skew_parent $cell]
+  if {$above eq "NULL"} {
+    return 0
+  }
+  set target [[$above findITerm A] getNet]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  set input [port_skew_clock_input $cell]
+  $input disconnect
+  $input connect $target
+  dict set done [$cell getName] 1
+  return 1
+}
+
 proc port_skew_worst {offsets} {
   set early 0
   set late 0
@@ -255,16 +361,23 @@ for {set round 1} {$round <= $port_skew_rounds} {incr round} {
   dict for {net_id clock_pins} $early_groups {
     port_skew_buffer $block $clock_pins
   }
-  set moved 0
+  set lifted {}
   if {[llength $late_pins]} {
+    set all [port_skew_all_offsets]
+    foreach late $late_pins {
+      port_skew_lift [[lindex $late 0] getInst] $all lifted
+    }
+  }
+  set moved 0
+  if {[llength $late_pins] && ![dict size $lifted]} {
     set leaves [port_skew_leaf_offsets]
     foreach late $late_pins {
       incr moved [port_skew_move $block {*}$late $leaves]
     }
   }
   utl::info FLW 983 "round $round: [dict size $early_groups] buffers ahead of early groups,\
-    $moved of [llength $late_pins] late registers moved to a nearer leaf net"
-  if {![dict size $early_groups] && $moved == 0} {
+    [dict size $lifted] late subtrees lifted, $moved of [llength $late_pins] late registers moved to a nearer leaf net"
+  if {![dict size $early_groups] && ![dict size $lifted] && $moved == 0} {
     break
   }
 }

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-source $::env(SLICE_SDC_FILE)
+source $::env(ECO_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }

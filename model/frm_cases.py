@@ -1274,23 +1274,30 @@ def case_mbist_abort():
     case.drain()
     traffic(case, flows, clocks)
 
-    # A run that lives for two clk cycles: with the start set and blocked by scan_mode, scan_mode
-    # falls for two cycles. The entry still discards all work in flight. Port 0 sends a steady
-    # stream of out-of-range descriptors, so slice 0 pushes an error record every other cycle up to
-    # its reset; the two tries one cycle apart meet both phases of the stream. No record of the
-    # stream may leave after the entry, and the slice's range counter starts again from zero.
+    # Runs that live for two clk cycles and for one: with the start set and blocked by scan_mode,
+    # scan_mode falls for that many cycles. The entry still discards all work in flight. Port 0 sends
+    # a steady stream of out-of-range descriptors, so slice 0 pushes an error record every other cycle
+    # up to its reset, and ports 1 to 3 stream one flow each, so their slices send a tenant update
+    # every other cycle. The two tries of each length, one cycle apart, meet both phases of the
+    # streams. No record of the streams may leave after the entry, the slice's range counter starts
+    # again from zero, and the tenant totals of ports 1 to 3 read zero.
     case.step(STEP_SCAN_MODE, 0, 1)
     case.step(STEP_MBIST_WRITE, 0b0101, 0)
     clock = [clocks[0][0]]
-    for extra in (0, 1):
+    for low_cycles, extra in ((2, 0), (2, 1), (1, 0), (1, 1)):
         for n in range(120):
             clock[0] += 9
             case.send(0, data_descriptor(fm.FLOWS + n, 2, 64, 0, clock[0] & fm.M32, 0))
-        case.start_pulse_mid_traffic(delay=120 + extra, low_cycles=2)
+            for port in range(1, 4):
+                flows[port][0].packet(case, port, clock[0])
+        case.start_pulse_mid_traffic(delay=120 + extra, low_cycles=low_cycles)
         clock[0] += 9
         case.send(0, data_descriptor(fm.FLOWS + 3, 2, 64, 0, clock[0] & fm.M32, 0))
         case.register_read(P["REG_CTRL"])
         case.register_read(P["REG_DECAY"])
+        for port in range(1, 4):
+            case.tenant_operation(port, tenants[port], word=0)
+            case.tenant_operation(port, tenants[port], word=1)
         case.run(release=False)
         case.drain()
     case.step(STEP_MBIST_WRITE, 0b1100, 0)

@@ -21,8 +21,14 @@ module frm_reset_control (
   assign reset_sync = !rst_n_sync;
   assign close = !rst_n_sync || mbist_hold;
 
+  // The slices' rst_n passes two link registers, so reset is held two cycles past close. A shorter
+  // reset, such as that of a one-cycle MBIST entry, would let the top take slice outputs from before
+  // the slices' own reset.
+  logic [1:0] close_history;
+
   always_ff @(posedge clk) begin
-    reset <= close;
+    close_history <= {close_history[0], close};
+    reset <= close || (|close_history);
     open <= !close && !reset && sweep_done;
   end
 

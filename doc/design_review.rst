@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each fault below was
 shown with a failing case and fixed in the plan, and no requirement was eased.
 R1 to R15 come from the first review. S1 to S3 come from a second pass over
-the plan. P1 to P3 are faults of the plan that the runs of the top
-showed, with the changes they made. Bench runs are named by their plusargs. The status names the commit of
+the plan. P1 to P4 are faults of the plan that the runs and the bench of the
+top showed, with the changes they made. Bench runs are named by their plusargs. The status names the commit of
 the bench or the run in ``runs/`` that covers the row.
 
 .. list-table::
@@ -214,3 +214,17 @@ the bench or the run in ``runs/`` that covers the row.
        354.456 x 176.31 um, 2.01:1.
      - top global route, before and after repair
      - no overflow before or after repair (run T06)
+   * - P4
+     - With the start set, ``scan_mode`` low for one cycle makes an MBIST
+       entry of one cycle. The slices' ``rst_n`` passes two link registers,
+       so the top left reset two cycles before the slices. The merge then
+       took a slice record from before the entry and ``rec_data`` showed
+       it, and after entries of one or two cycles a tenant unit added a
+       tenant update from before the entry once its sweep had ended.
+     - high
+     - The top's reset lasts two cycles longer than the close, so every top
+       unit is still in reset at the slices' first reset edge, for an entry
+       of any length. The slice is unchanged.
+     - ``+test=mbist_abort``: entries of one and two cycles in both phases
+       of streams on all four ports, tenant totals read after each
+     - failed before the fix (aeeaf37); bench passes (0052269)

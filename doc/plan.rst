@@ -457,6 +457,14 @@ accepted before the ports closed are discarded by the reset, as is all other
 work in flight and the queued records. ``rst_n`` must stay low for at least
 eight clk cycles with ``clk`` running.
 
+The slices' ``rst_n`` passes two link registers, so the slices enter and leave
+reset two cycles after the top's own logic. The top's reset therefore lasts
+two cycles longer than the close that starts it. Every top unit that takes slice
+outputs (the event merge, the tenant units and the port registers) is then
+still in reset at the slices' first reset edge, and none of them takes an
+event, a tenant update or a ready from before the reset, however short the
+close was.
+
 After release the queue pointers reset and a clear sweep writes zero to all
 addresses of all flow banks and tenant SRAMs in parallel (256 cycles). The
 ports stay closed until the sweep has ended and the slices are out of reset,
@@ -485,6 +493,10 @@ Entry follows the ``rst_n`` order. The ports close at the next edge, and one
 cycle later all functional clk logic is held in synchronous reset. Work in
 flight and queued records are discarded, and registers return to their reset
 values. The top holds the slices' ``rst_n`` low and raises ``mbist_start``.
+This holds for an entry of any length. A start that reaches the clk domain
+for one cycle only, as when ``scan_mode`` is low for one cycle with the start
+set, enters and aborts at once, and its reset still lasts three cycles in the
+top and reaches the slices as described under Resets.
 
 All engines then run March C- at speed and in parallel: one in each slice for
 its banks, one in the top for the tenant SRAMs and one for the event SRAMs.

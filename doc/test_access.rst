@@ -213,6 +213,9 @@ and one cycle later all functional ``clk`` logic is held in synchronous reset.
   accepted before then produces its correct record or none.
 * Work in flight and queued records are discarded. ``rec_valid`` is low for the
   whole run.
+* This holds for a run of any length. With the start set, ``scan_mode`` low
+  for a single ``clk`` cycle enters a run that aborts at once, and no record
+  or tenant update from before that entry survives it.
 * When March has finished, ``done`` rises and the ``clk`` logic leaves reset.
   The clear sweep zeroes every flow bank and tenant memory, and all four ports
   reopen no later than 272 ``clk`` cycles after ``done`` rises.

@@ -8,7 +8,7 @@ The design is **not signed off**. The slice `frm_slice` passes its whole `signof
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; T05 is commit 630f98b; T06 is commit 0ce78c3. Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 90219a5; CI repeats them.
+Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; T05 is commit 630f98b; T06 is commit 0ce78c3. Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 0052269; CI repeats them.
 
 | Target | Required | Slice `frm_slice` | Top `gimbal_frm` |
 |---|---|---|---|
@@ -29,12 +29,12 @@ Figures name their run (records in `runs/`) and the commit that the run built. S
 | MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S05) | same bench |
 | Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 placed (S05) | 20,418 at synthesis, 26,009 after the tree (T06) |
 | Macros | 22 | 4 per slice (S05) | 6 of its own and 16 in the slices (T05) |
-| Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S05) | 28 of 30, 20 of 20; the two left change no output (see below) |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S05) | 27 of 30, 20 of 20; the three left change no output (see below) |
 | Coverage | 90% of lines and branches | 100% and 98.6% (S05) | 99.8% and 99.1% |
 | DRC, LVS | no marker beyond a stock block's | both pass (S05) | LVS not traced: the slice's GDS differs from its library; DRC finds V6 spacing in the grid's via arrays and M4 markers near slice 0 (T06) |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S05, 7389ceb) | SIGNOFF FAIL (T06): gatesim, equiv, rtl, clocks, slack, electrical, grid, macros, drc, lvs, power, ir open |
 
-Open items are listed in `signoff/pending`, one row each with its figure and reason. The RTL is not frozen: a bench probe found that an MBIST entry of one cycle (``scan_mode`` low for one cycle with the start set) lets a slice record that the entry should discard reach ``rec_data``, which needs an RTL change in the event merge's reset; the bench holds the two-cycle entry, which the design handles. The top's two surviving mutants change no output: bit 28 of the forwarding window's period select is never 1, because the decay register is clamped to 26, and the MBIST control's `armed` flag is read in no state where the mutant changes it (a k-induction proof of the latter was run outside the repository and is not kept).
+Open items are listed in `signoff/pending`, one row each with its figure and reason. The bench's MBIST abort run enters MBIST for one cycle and for two (``scan_mode`` low with the start set), each in both phases of steady streams on all four ports. It checks that no record from before the entry reaches ``rec_data`` and that the tenant totals read zero afterwards. The top's three surviving mutants change no output. Bit 28 of the forwarding window's period select is never 1, because the decay register is clamped to 26. The MBIST control's `armed` flag is read in no state where the mutant changes it (a k-induction proof of this was run outside the repository and is not kept). Without its reset, the merge's event ready can differ only while the top is in reset. Whatever the merge then takes from a slice is lost, because its capture registers are still reset, and since commit 0052269 the top's reset lasts until the slices are in reset themselves.
 
 ## Building and checking
 

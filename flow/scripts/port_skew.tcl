@@ -14,8 +14,10 @@ set port_skew_rounds 8
 
 # Registers on port paths, found in the netlist: forward from each data input through combinational cells to
 # the first register, and backward from each data output to the last. Macros and clock gates end the search.
-# The scan and TAP ports are left out: the scan controls are constants by case analysis in the at-speed modes,
-# which cuts the scan paths too, and shift and the TAP run at 10 and 20 ns, where the window is 0.5 and 1 ns.
+# The TAP ports and the scan controls are left out: the scan controls are constants by case analysis in the
+# at-speed modes, and the TAP runs at 20 ns, where the window is 1 ns. The first flop of each chain stays in,
+# because sign-off holds it to the window in every mode: run T06's sign-off counted 930 port registers where
+# the step, without them, counted 900, and the worst was a chain's first flop.
 # A block whose rst_n is a synchronous input with a port budget sets PORT_SKEW_TIMED_RESET to 1, so that the
 # registers it resets count as port registers too.
 proc port_skew_is_register {master} {
@@ -33,7 +35,7 @@ proc port_skew_registers {} {
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $skipped
-      || [string match scan_* [$bterm getName]]} {
+      || [string match scan_out* [$bterm getName]]} {
       continue
     }
     set net [$bterm getNet]

@@ -122,7 +122,8 @@ slice-views: slice
 	VIEW_CORNER=fast $(SLICE_OPENROAD) flow/frm_slice/views.tcl > $(SLICE_VIEWS)/fast.log
 	VIEW_CORNER=typical $(SLICE_OPENROAD) flow/frm_slice/views.tcl > $(SLICE_VIEWS)/typical.log
 	$(SLICE_OPENROAD) flow/frm_slice/abstract.tcl > $(SLICE_VIEWS)/abstract.log
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/frm_slice.gds
+	SLICE_GDS_IN=$(SLICE_RESULTS)/6_final.gds SLICE_GDS_OUT=$(SLICE_VIEWS)/frm_slice.gds \
+	  $(PYTHON_EXE) flow/frm_slice/unique_vias.py
 
 slice-image: slice
 	SLICE_GDS=$(SLICE_BUILD)/final.gds \

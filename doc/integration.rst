@@ -34,7 +34,8 @@ Target              Work                                         Output
 File                                        Contents
 ==========================================  ===============================================
 ``gimbal_frm.gds``                          top layout with the four slices merged in
-``frm_slice.gds``                           slice layout
+``frm_slice.gds``                           slice layout, its via cells renamed with the
+                                            prefix ``frm_slice_``
 ``gimbal_frm.lef``                          abstract of the top
 ``frm_slice.lef``                           abstract of the slice
 ``gimbal_frm_slow.lib``,                    timing models of the top, one per corner

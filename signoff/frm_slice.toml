@@ -5,7 +5,8 @@ design = "designs/frm_slice.json"
 [files]
 synth = "build/frm_slice/synth.v"
 odb = "build/frm_slice/final.odb"
-gds = "build/frm_slice/final.gds"
+# The slice is judged on the GDS that the top merges, whose via cells carry the slice's name.
+gds = "build/frm_slice/views/frm_slice.gds"
 
 # PORT BUDGETS
 # The top's wire budget in constraints/frm_slice_flow.sdc gives each figure: top flop clock-to-output 60 ps

@@ -81,11 +81,13 @@ to = ["u_tap.data_shift"]
 reason = "MBIST status is held while done is high and captured into tck only when the synchronised done is 1"
 
 # SCAN
+# The top's chains end on the slices' scan_in pins, which the RTL ties low. With scan_en at 0 each slice's own
+# equivalence proves that it ignores scan_in, so those pins are held at 0 here too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "frm_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched at placement and tied low in the RTL"
+reason = "scan chains are stitched at placement and tied low in the RTL, and end on the slices' scan_in pins"
 
 [[allow]]
 what = "latch"

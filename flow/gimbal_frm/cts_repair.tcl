@@ -62,6 +62,8 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 
+source $::env(TOP_FLOW_DIR)/gated_trees.tcl
+
 # The port registers are brought within the window of the mean arrival, and the SDC is read again so that the
 # port budgets count from the new mean.
 source $::env(PROJECT_FLOW_SCRIPTS)/port_skew.tcl

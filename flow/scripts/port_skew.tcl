@@ -179,9 +179,9 @@ proc port_skew_move {block clock_pin own leaves} {
 
 # LATE SUBTREES
 # A group of registers that all hang late below one tree cell, as where a branch crosses a slice to reach the
-# south band, cannot move to a nearby leaf net, since its neighbours are just as late. The step instead lifts
-# the clock input of the highest tree cell whose registers are all late onto the net one level up. The cell keeps
-# its clock source, because only buffers are passed.
+# south band or behind a late clock gate, cannot move to a nearby leaf net, since its neighbours are just as
+# late. The step instead lifts the clock input of the highest tree cell whose registers are all late, a clock
+# gate too, onto the net one level up. Registers keep their clock source, because the lift never passes a gate.
 proc port_skew_tree_cell {inst} {
   return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
 }
@@ -208,7 +208,8 @@ proc port_skew_all_offsets {} {
   return $all
 }
 
-# The earliest offset of the registers below a tree cell
+# The earliest offset of the registers below a tree cell. A slice's clock pin below it counts as early, so
+# that no lift moves a slice's clock.
 proc port_skew_subtree_earliest {cell all} {
   set earliest 1
   set queue [list $cell]
@@ -225,7 +226,9 @@ proc port_skew_subtree_earliest {cell all} {
       set load_inst [$load getInst]
       if {[dict exists $all [$load_inst getName]]} {
         set earliest [expr {min($earliest, [lindex [dict get $all [$load_inst getName]] 0])}]
-      } elseif {![[$load_inst getMaster] isBlock] && [port_skew_tree_cell $load_inst]} {
+      } elseif {[[$load_inst getMaster] isBlock]} {
+        return -1
+      } elseif {[port_skew_tree_cell $load_inst]} {
         lappend queue $load_inst
       }
     }
@@ -233,53 +236,67 @@ proc port_skew_subtree_earliest {cell all} {
   return $earliest
 }
 
-# The tree cell above a tree cell, or NULL at a clock gate's output or the port
+# The tree cell above a tree cell, or NULL at the port
 proc port_skew_parent {cell} {
   set net [[port_skew_clock_input $cell] getNet]
   if {$net eq "NULL"} {
     return NULL
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![port_skew_tree_cell [$driver getInst]]} {
     return NULL
   }
   return [$driver getInst]
 }
 
-# Lifts the highest all-late tree cell above a late register by one level; 1 if it did.
+# Lifts the highest all-late tree cell above a late register that can be lifted by one level, and returns the
+# clock input it moved with the net it left, or nothing.
 proc port_skew_lift {register all lifted} {
   upvar $lifted done
   set cell [[[$register findITerm CLK] getNet] getFirstOutput]
   if {$cell eq "NULL"} {
-    return 0
+    return {}
   }
   set cell [$cell getInst]
   if {![port_skew_tree_cell $cell] || [port_skew_subtree_earliest $cell $all] < $::port_skew_window / 2} {
-    return 0
+    return {}
   }
+  set chain [list $cell]
   while {1} {
     set parent [port_skew_parent $cell]
     if {$parent eq "NULL" || [port_skew_subtree_earliest $parent $all] < $::port_skew_window / 2} {
       break
     }
     set cell $parent
+    lappend chain $cell
   }
-  if {[dict exists $done [$cell getName]]} {
-    return 0
+  foreach cell [lreverse $chain] {
+    if {[dict exists $done [$cell getName]]} {
+      return {}
+    }
+    # Above a clock gate's output lies its input, and a lift there would take the cell off the gate.
+    set above [port_skew_parent $cell]
+    if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+      continue
+    }
+    set target [[$above findITerm A] getNet]
+    if {$target eq "NULL"} {
+      continue
+    }
+    set input [port_skew_clock_input $cell]
+    set source [$input getNet]
+    $input disconnect
+    $input connect $target
+    dict set done [$cell getName] 1
+    return [list $input $source]
   }
-  set above [port_skew_parent $cell]
-  if {$above eq "NULL"} {
-    return 0
-  }
-  set target [[$above findITerm A] getNet]
-  if {$target eq "NULL"} {
-    return 0
-  }
-  set input [port_skew_clock_input $cell]
-  $input disconnect
-  $input connect $target
-  dict set done [$cell getName] 1
-  return 1
+  return {}
+}
+
+# The largest distance of a port register from the mean, the figure that sign-off holds to the window
+proc port_skew_spread {registers} {
+  lassign [port_skew_worst [port_skew_offsets $registers]] early late
+  return [expr {max(-$early, $late)}]
 }
 
 proc port_skew_worst {offsets} {
@@ -363,23 +380,40 @@ for {set round 1} {$round <= $port_skew_rounds} {incr round} {
   dict for {net_id clock_pins} $early_groups {
     port_skew_buffer $block $clock_pins
   }
+  # A lift also lengthens the cell's input wire and loads the net it joins, which can make other registers
+  # later, so each lift is timed and taken back unless the worst port register came nearer the mean.
   set lifted {}
+  set kept 0
   if {[llength $late_pins]} {
     set all [port_skew_all_offsets]
+    set spread [port_skew_spread $port_registers]
     foreach late $late_pins {
-      port_skew_lift [[lindex $late 0] getInst] $all lifted
+      set lift [port_skew_lift [[lindex $late 0] getInst] $all lifted]
+      if {![llength $lift]} {
+        continue
+      }
+      lassign $lift input source
+      estimate_parasitics -placement
+      set new_spread [port_skew_spread $port_registers]
+      if {$new_spread < $spread - 1e-12} {
+        set spread $new_spread
+        incr kept
+      } else {
+        $input disconnect
+        $input connect $source
+      }
     }
   }
   set moved 0
-  if {[llength $late_pins] && ![dict size $lifted]} {
+  if {[llength $late_pins] && $kept == 0} {
     set leaves [port_skew_leaf_offsets]
     foreach late $late_pins {
       incr moved [port_skew_move $block {*}$late $leaves]
     }
   }
   utl::info FLW 983 "round $round: [dict size $early_groups] buffers ahead of early groups,\
-    [dict size $lifted] late subtrees lifted, $moved of [llength $late_pins] late registers moved to a nearer leaf net"
-  if {![dict size $early_groups] && ![dict size $lifted] && $moved == 0} {
+    $kept of [dict size $lifted] lifts of late subtrees kept, $moved of [llength $late_pins] late registers moved to a nearer leaf net"
+  if {![dict size $early_groups] && $kept == 0 && $moved == 0} {
     break
   }
 }

@@ -283,23 +283,32 @@ def check_settings(level, settings):
 
 
 # SCAN CHAINS
+single_inputs = {}
+
+
+def single_input(master):
+    # Buffers, inverters and delay cells of any name: one signal input and one output.
+    if master.getName() not in single_inputs:
+        pins = sorted(mterm.getIoType() for mterm in master.getMTerms() if mterm.getSigType() in ("SIGNAL", "CLOCK"))
+        single_inputs[master.getName()] = not master.isBlock() and pins == ["INPUT", "OUTPUT"]
+    return single_inputs[master.getName()]
+
+
 def clock_root(iterm):
-    # Back through buffers and inverters to a clock gate, a port or a hardened block.
-    net = iterm.getNet()
-    for _ in range(64):
-        if net is None:
-            return "none"
+    # Up through the tree's buffers and inverters to a clock gate, a port or a hardened block.
+    net, seen = iterm.getNet(), set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
         if net.getBTerms():
             return "port " + net.getBTerms()[0].getName()
         drivers = [other for other in net.getITerms() if other.isOutputSignal()]
         if not drivers:
             return "net " + net.getName()
         inst = drivers[0].getInst()
-        inputs = [other for other in inst.getITerms() if other.isInputSignal() and other.getNet() is not None]
-        if not re.match(r"(BUF|INV|CKINV|CKBUF)", inst.getMaster().getName()) or len(inputs) != 1:
+        if not single_input(inst.getMaster()):
             return "cell " + inst.getName()
-        net = inputs[0].getNet()
-    return "net " + net.getName()
+        net = next((other.getNet() for other in inst.getITerms() if other.isInputSignal() and other.getNet() is not None), None)
+    return "none"
 
 
 def is_scan_input(iterm):
@@ -308,34 +317,43 @@ def is_scan_input(iterm):
 
 
 def next_stop(net, visited):
-    """The scan input that net reaches, searched through buffers, inverters and lockup latches, and whether a latch lay on the way."""
+    """The scan input or scan_out port that net reaches through buffers, inverters and lockup latches, and whether a latch lay on the way."""
+    # Hold and repair buffers after the tree can stand a dozen deep on one scan path, so the search has no depth limit.
     frontier = [(net, False)]
-    for _ in range(8):
+    while frontier:
         following = []
         for here, latch in frontier:
+            ports = [bterm for bterm in here.getBTerms() if bterm.getName().startswith("scan_out[")]
+            if ports:
+                return ports[0], latch
             loads = [iterm for iterm in here.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() not in visited]
             scan = [iterm for iterm in loads if is_scan_input(iterm)]
             if scan:
                 return scan[0], latch
             for iterm in loads:
                 inst = iterm.getInst()
-                if not re.match(r"(BUF|INV|DLL)", inst.getMaster().getName()):
+                lockup = inst.getMaster().getName().startswith("DLL") and iterm.getMTerm().getName() == "D"
+                if not single_input(inst.getMaster()) and not lockup:
                     continue
                 visited.add(inst.getName())
                 outputs = [other.getNet() for other in inst.getITerms() if other.isOutputSignal() and other.getNet() is not None]
-                following += [(output, latch or inst.getMaster().getName().startswith("DLL")) for output in outputs]
+                following += [(output, latch or lockup) for output in outputs]
         frontier = following
     return None, False
 
 
 def trace(block, start, slice_chains):
-    """Flops in the chain from port start, and the clock-tree changes that lack a lockup latch."""
-    length, unguarded, visited, tree = 0, 0, set(), None
+    """Flops in the chain from port start, the clock-tree changes that lack a lockup latch, and the first of them.
+
+    A chain that does not end on its own scan_out port has length 0."""
+    length, unguarded, first, visited, tree, previous = 0, 0, None, set(), None, None
     net = start.getNet()
     while net is not None:
         stop, latch = next_stop(net, visited)
         if stop is None:
-            break
+            return 0, unguarded, first
+        if isinstance(stop, odb.dbBTerm):
+            return (length if stop.getName() == start.getName().replace("scan_in", "scan_out") else 0), unguarded, first
         inst = stop.getInst()
         visited.add(inst.getName())
         if inst.getMaster().isBlock():
@@ -349,9 +367,10 @@ def trace(block, start, slice_chains):
             output = next((iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() in ("QN", "Q")), None)
         if tree is not None and here != tree and not latch:
             unguarded += 1
-        tree = here
+            first = first or f"{previous} ({tree}) to {inst.getName()} ({here})"
+        tree, previous = here, inst.getName()
         net = output.getNet() if output is not None else None
-    return length, unguarded
+    return 0, unguarded, first
 
 
 def chain_lengths(block, slice_chains=()):
@@ -369,17 +388,18 @@ def check_chains(block, level, slice_db):
     if level == "gimbal_frm":
         if slice_db is None:
             return report("chains", False, "the top's chains need the slice's database (--slice)")
-        slice_chains = [length for length, _ in chain_lengths(load(slice_db, "frm_slice")[1])]
+        slice_chains = [length for length, _, _ in chain_lengths(load(slice_db, "frm_slice")[1])]
     chains = chain_lengths(block, slice_chains)
-    lengths = [length for length, _ in chains if length]
+    lengths = [length for length, _, _ in chains if length]
     wanted = TARGETS[level]["chains"]
     if not lengths:
-        return report("chains", False, "scan flops are placed, but no chain leads from a scan_in port")
+        return report("chains", False, "scan flops are placed, but no chain leads from a scan_in port to its scan_out port")
     spread = 100 * (max(lengths) / min(lengths) - 1)
-    unguarded = sum(count for _, count in chains)
+    unguarded = sum(count for _, count, _ in chains)
+    first = next((where for _, _, where in chains if where), None)
     report("chains", len(lengths) == wanted and spread <= CHAIN_SPREAD_PCT and not unguarded,
-           f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} cells (+{spread:.1f}%), {unguarded} clock-tree changes without a lockup latch; "
-           f"target {wanted}, at most +{CHAIN_SPREAD_PCT:.0f}%")
+           f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} cells (+{spread:.1f}%), {unguarded} clock-tree changes without a lockup latch"
+           + (f", the first from {first}" if first else "") + f"; target {wanted}, at most +{CHAIN_SPREAD_PCT:.0f}%")
 
 
 def main():

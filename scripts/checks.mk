@@ -1,8 +1,9 @@
 FLOORPLAN = openroad -python -exit scripts/measure_floorplan.py
 SLICE_PLACED ?= build/frm_slice/placed.odb
 TOP_PLACED ?= build/gimbal_frm/placed.odb
+TOP_TREE ?= build/gimbal_frm/cts.odb
 
-.PHONY: floorplan-slice floorplan-top floorplan-fails floorplan-case xcheck xcheck-fails scan-flush-slice scan-flush-top scan-flush-fails
+.PHONY: floorplan-slice floorplan-top floorplan-fails floorplan-tree-fails floorplan-case xcheck xcheck-fails scan-flush-slice scan-flush-top scan-flush-fails
 
 floorplan-slice:
 	$(FLOORPLAN) frm_slice $(SLICE_PLACED) flow/frm_slice/config.mk
@@ -34,6 +35,21 @@ floorplan-top-fails:
 	if [ $$status -eq 0 ]; then echo "a turned memory passed"; exit 1; fi; \
 	grep -q "MISS  macros .*u_tenant_ram0.u_mem is R90, not upright" build/floorplan_top_fails/check.log
 	@echo "the turned memory was caught"
+
+# The top's check must miss on its database after the tree with u_decoder.packet_valid moved onto port 0's
+# slice gate, the fault that the port register step once made, and name that register at the first unlatched change.
+floorplan-tree-fails:
+	@mkdir -p build/floorplan_tree_fails
+	@echo 'read_db $(TOP_TREE); set block [ord::get_db_block]; set gate [[[$$block findInst u_port0.u_slice_gate.u_icg] findITerm GCLK] getNet]; foreach inst [$$block getInsts] { if {[string match u_decoder.packet_valid* [$$inst getName]]} { [$$inst findITerm CLK] disconnect; [$$inst findITerm CLK] connect $$gate } }; write_db build/floorplan_tree_fails/moved.odb' \
+		> build/floorplan_tree_fails/move.tcl
+	@openroad -no_init -exit build/floorplan_tree_fails/move.tcl > build/floorplan_tree_fails/move.log 2>&1
+	@$(FLOORPLAN) gimbal_frm build/floorplan_tree_fails/moved.odb flow/gimbal_frm/config.mk --slice $(SLICE_PLACED) \
+		> build/floorplan_tree_fails/check.log 2>&1; \
+	status=$$?; \
+	grep -E "^(PASS|MISS|N/A)  chains" build/floorplan_tree_fails/check.log; \
+	if [ $$status -eq 0 ]; then echo "a register on another clock gate passed"; exit 1; fi; \
+	grep -q "MISS  chains .* [1-9][0-9]* clock-tree changes without a lockup latch, the first from [^;]*u_decoder.packet_valid" build/floorplan_tree_fails/check.log
+	@echo "the register on another clock gate was caught"
 
 # Writes the bad input of floorplan-fails again from the placed slice.
 floorplan-case:

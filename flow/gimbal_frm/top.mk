@@ -46,7 +46,8 @@ top-base: top-grt
 # as the flow left it. TOP_ECO=0 takes the base instead.
 TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco
+# The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 		$(TOP_ROOT)/flow/scripts/eco.tcl

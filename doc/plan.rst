@@ -687,6 +687,13 @@ and our own script measures skew and insertion delay across the levels.
 Its only crossings are the MBIST start and ``done``, each through
 ``frm_sync``.
 
+The stock tree builder left the port registers behind one clock gate spread
+over 86 ps, and reached the south band's ungated registers only by branches
+around the slices (run T08). After the tree, each clock gate's tree and the
+ungated registers under each slice are therefore built again as a fishbone,
+one trunk buffer and one leaf buffer for each twelve registers, and the port
+register step brings every port register within 30 ps of the mean arrival.
+
 * Uncertainty is 25 ps for setup and 8 ps for hold, with a 5% derate early and
   late on cells and nets. The fakeram views are typical only and carry a 10%
   derate.

@@ -50,13 +50,13 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		$(TOP_ROOT)/flow/scripts/eco.tcl
+		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
+		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 
 ifeq ($(TOP_ECO),1)
 TOP_FINAL = $(TOP_ECO_RESULTS)

@@ -40,6 +40,9 @@ proc eco_net_signatures { block } {
 
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
+
+# A level's own netlist edits, ahead of the repair
+source_env_var_if_exists ECO_EDIT_TCL
 set kept {}
 foreach inst [$block getInsts] {
   dict set kept [$inst getName] [[$inst getMaster] getName]
@@ -90,17 +93,39 @@ global_route -end_incremental
 # DETAILED ROUTING
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if { [catch { detailed_route {*}$route_args } message] } {
-  # The router can stop at DRT-1231 (a pin without an access point) on nets
-  # that were not touched. Their wires are taken up too and the routing run
-  # again from the global routes.
+# The router can stop at DRT-1231 (a pin without an access point) on a net
+# that was not touched, where a new cell now stands beside the pin. That
+# net's wires are taken up and the routing run again, up to ten times; then
+# every wire is taken up and the design routed again from the global routes.
+set attempts 0
+while { [catch { detailed_route {*}$route_args } message] } {
   utl::warn FLW 953 "detailed route stopped: $message"
+  incr attempts
+  set net "NULL"
+  if { [regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if { $net != "NULL" && $attempts <= 10 } {
+    utl::info FLW 954 "wires of [$net getName] taken up"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route {*}$route_args
+  break
 }
 if { ![design_is_routed] } {
   error "the ECO left unrouted nets"

@@ -1,0 +1,6 @@
+# CHAIN EDITS
+# The routed base may carry a synchroniser's first stage ahead of a lockup latch, from a stitch before the
+# stitch step moved such stages itself.
+source $::env(TOP_FLOW_DIR)/sync_stages.tcl
+set moved [move_sync_first_stages $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt]
+utl::info FLW 963 "$moved synchroniser first stages moved on the chains"

@@ -1,0 +1,83 @@
+==========================================
+T08: the top's clock trees built for ports
+==========================================
+
+T08 ran from synthesis on the RTL of 053915c, whose functional reset outlasts
+the slices', and on the flow of d33aa5b, with ``make top TOP_VARIANT=t08`` and
+8 threads. Its placement is the first in which the port registers' clock
+arrivals were read register by register, and the trials below ran the clock
+tree stage alone on its placement (and on T07's), with 4 threads.
+
+The tree
+========
+
+On T07's database after the tree, the register tree's arrivals at SS spread
+from 609 ps (a quarter of the registers) to 712 ps (95%), and the worst hold
+path ran 217 ps between two registers of one tree. Two faults of the stock
+tree showed in the paths:
+
+* Clock gates sit on the macro tree with the slices, and their own trees hang
+  below them with some leaves on the gate and the rest one or two buffers
+  lower. Behind ``u_port1``'s gate the registers spread from +4 to +90 ps of
+  the mean arrival. The trunk buffer drove fifteen leaf buffers across 57 um
+  of the south band.
+* The register tree reaches the south band only by branches that run around
+  or over the slices. The clock net repair buffers them after the tree is
+  balanced (``wire5414``, a BUFx16f in channel 0-1 driving five leaves 120 um
+  away), so the south band's ungated registers came 50 to 137 ps late.
+
+Each change below was judged on the stage's own figures: the port registers'
+distance from the mean arrival (sign-off's window is 42 ps), the hold buffers
+that the repair after the tree inserts, and its slack.
+
+=====  ==========  =====================================================  ===============  ============  ==============
+Trial  Placement   Tree                                                   Port registers   Hold buffers  Setup / hold
+=====  ==========  =====================================================  ===============  ============  ==============
+T07    T07         stock                                                  -25.7..+85.6     3,782         +1.9 / +4.5
+c1     T07         ``-balance_levels``                                    -22.5..+86.8     581           -2.3 / -80.5
+c2     T07         and ``-distance_between_buffers 60``                   -29.9..+81.4     723           +0.8 / +5.0
+c3     T07         c2, and late subtrees lifted one level a round         -28.7..+26.9     3,177         +2.4 / +5.0
+T08a   T08         c3, chains' first flops counted as port registers      -26.6..+100.9    1,622         -0.2 / +4.8
+c4a    T08         lifts through clock gates too                          -24.7..+88.4     2,114         -0.1 / +4.1
+c4b    T08         each lift kept only if the worst register improves     -29.9..+89.5     \-            +1.3 / -4.0
+c4c    T08         c4b, and every gate's tree built again as a fishbone   -28.4..+91.0     559           +1.3 / +4.8
+T08    T08         c4c, and the south band's ungated registers as well    -28.8..+32.5     3,672         +0.4 / +4.8
+=====  ==========  =====================================================  ===============  ============  ==============
+
+* ``-balance_levels`` evened the levels across the gates and cut the hold
+  buffers by a factor of five, but did not move the late port registers.
+  ``-distance_between_buffers 60`` let the tree builder buffer long branches
+  itself, and the repair after it met hold again.
+* Lifting a late subtree onto the net one level up worked on T07's tree
+  (c3), but on T08's the worst port register went from +91 to +167 ps in one
+  round (c4a): a lift also lengthens the cell's input wire and loads the net
+  that it joins. Kept only where it helps (c4b), one lift of 30 survived.
+* Sign-off counted 930 port registers on T06 where our step counted 900; the
+  30 are the first flops behind the ``scan_in`` ports, which sign-off holds to
+  the window too. The step counts them since e0579c9.
+* The fishbone puts one trunk buffer at the registers' centre and one leaf
+  buffer for each twelve registers along the tree's longer side. Behind
+  ``u_port1``'s gate the registers then sat at +15 to +37 ps. The south band's
+  62 ungated registers get the same under each slice, driven from the net
+  that clocks the port's gate. The remaining spread was within what the port
+  register step's buffers repair.
+
+Hold buffers rose from 559 to 3,672 with the south band's fishbones. The worst
+hold endpoint before repair is a lockup latch ahead of a slice chain
+(``scan_lockup_20_5``, -114.8 ps), and the buffers take 7.6% of the top's cell
+area against the 10% limit. We did not trace further which paths take them.
+
+The rest of the run
+===================
+
+Our floorplan check on the database after the tree: 40 chains of 344 to 346
+cells, no clock-tree change without a lockup latch, SLVT 9.4% of 25,767
+cells, utilization of the top's own region 19.0% against 50% (a miss).
+
+Both global routes ended without overflow (use 22.0% on M2, 20.4% on M3,
+18.0% on M4). The repair on the first global route met setup (+1.5 ps) and
+held hold to -0.7 ps; after the global route of every net the flow read setup
+-28.9 ps (``u_port3.drops``) and hold -35.9 ps. The hold misses are slice
+outputs into the slice links' registers (``u_slice1/mbist_address`` to
+``u_link1.mbist_address``, 672 ps of setup slack), where the last global
+route moved the register tree's wires after the repair.

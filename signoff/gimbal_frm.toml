@@ -42,6 +42,7 @@ name = "frm_slice"
 lef = "build/frm_slice/views/frm_slice.lef"
 gds = "build/frm_slice/views/frm_slice.gds"
 lib = { slow = "build/frm_slice/views/frm_slice_slow.lib", typical = "build/frm_slice/views/frm_slice_typical.lib", fast = "build/frm_slice/views/frm_slice_fast.lib" }
+report = "build/signoff/frm_slice/report.json"
 
 # CROSSINGS
 [[crossing]]

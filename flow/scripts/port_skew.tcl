@@ -163,6 +163,17 @@ proc port_skew_move {block clock_pin own leaves} {
     if {[port_skew_clock_source $net] ne $source} {
       continue
     }
+    # Only a leaf net takes a register: on a branch net, as on run T08 where u_link1.mbist_fail[3] joined the
+    # branch that crosses channel 0-1 to the south band, the clock pin's slew reached 93 ps at TT.
+    set branch 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set branch 1
+      }
+    }
+    if {$branch} {
+      continue
+    }
     set score [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     if {$best eq "" || $score < $best_score} {
       set best $net

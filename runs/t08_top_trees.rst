@@ -81,3 +81,58 @@ held hold to -0.7 ps; after the global route of every net the flow read setup
 outputs into the slice links' registers (``u_slice1/mbist_address`` to
 ``u_link1.mbist_address``, 672 ps of setup slack), where the last global
 route moved the register tree's wires after the repair.
+
+Detailed routing took 92 minutes (8 threads, 26 GB at its peak) and left 3
+M3 spacing markers at the slices' south edges. The final report found every
+supply shape connected, so the memories' own M7 straps mend T06's open event
+memory, and read setup -64.5 ps and hold -58.9 ps.
+
+Sign-off on the routed base
+===========================
+
+``signoff run`` on T08's routed base without DRC, into a folder of its own
+(5 cores, 8 minutes):
+
+==========================  ==============================================
+Check                       Result
+==========================  ==============================================
+gatesim, equiv, rtl         pass (T06: fail)
+grid, macros, power, lvs    pass (T06: fail or not traced)
+crossings                   fail: ``u_reset.u_rst_sync.meta`` feeds
+                            lockup latch ``scan_lockup_2_92`` on chain 2
+routing                     fail: the router's 3 M3 markers
+slack                       setup -79.7 ps at SS, hold -34.7 ps at FF,
+                            -44.0 ps in shift
+clocks                      port registers up to 46.8 ps from the mean at
+                            SS (42), 119 of 900 over; clock-pin slew
+                            92.8 ps at TT on 4 pins (60)
+electrical                  128 pins over 0.32 ns at SS, worst 0.953 ns
+ir                          7.0% on VSS at ``u_event_ram1.u_mem`` (2%)
+levels                      no run of the slice found for this folder
+==========================  ==============================================
+
+* The port registers moved 14 ps further from the mean between the tree and
+  the extracted layout, against the 12 ps that the step's 30 ps window left.
+* The four slow clock pins sit on the branch net that crosses channel 0-1 to
+  the south band, where the port register step had moved
+  ``u_link1.mbist_fail[3]``. The step now takes leaf nets only.
+* The worst slew is on the 80 um net from a lockup latch in channel 0-1 to
+  ``u_slice0/scan_in[4]``, and on three leaves of the ``tck`` tree, whose
+  registers spread across the die with the TAP's status shift register.
+* The IR drop is worst at the event memories, which draw 6.53 mW each by their
+  Liberty against the 1.6 mW of the requirement, and it reaches 3.9% at the
+  cell rails of the north-west corner. The memory grid's M6 straps stand one
+  pair every 8.64 um, and each rail's bumps stand 100 um apart in the
+  checkerboard. Neither was changed in this run.
+* The synchroniser stage sat alone between two lockup latches, as the only
+  flop of its clock in its part of segment 2. The stitch step and the top's
+  ECO stage now move such a stage behind the nearest flop of its own clock.
+
+The ECO stage on this base read 132 slew violations, setup -78.0 ps and hold
+-38.9 ps on the extracted parasitics, moved the synchroniser stage to chain 3
+behind ``u_link0.mbist_fail[1]``, and repaired to setup +5.0 ps and hold
++5.0 ps with 506 hold buffers, leaving 69 slew violations by the extracted
+wires of the nets it split. Its first detailed route stopped with DRT-1231 on
+``u_decoder.inject_data[116]``'s SE pin, after which the stage took up every
+wire and began to route again. That run was stopped, and the stage now takes
+up only that net's wires first.

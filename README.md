@@ -2,37 +2,37 @@
 
 Gimbal-FRM is a four-port per-flow TCP rate meter for the congestion-telemetry stage of a DPU. Each of four 400GbE ports sends a 128-bit descriptor stream, and the block keeps 1,024 flow records per port with the smoothed rate, sequence high-water mark, last arrival, retransmit count and smoothed RTT. It raises loss, rate-crossing and RTT-excursion events onto one 64-bit record stream, totals bytes and losses per tenant, and answers configuration packets that arrive in-band on port 0. It runs at 1.19 GHz (0.840 ns) in ASAP7 and is built as two levels: the slice `frm_slice`, hardened once and placed four times, and the top `gimbal_frm` with its own SRAMs, TAP, MBIST and scan.
 
-![The top of run T05 (7 um channels) after its clock tree: four slices in a row, the six memories upright along the north edge, the top's cells in the north band, the channels and the south band](runs/pictures/gimbal_frm_t05.png)
+![The top of run T08, routed: four slices in a row, the six memories upright along the north edge, the top's cells in the north band, the channels and the south band, under the supply mesh](runs/pictures/gimbal_frm_t08.png)
 
-The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb). The top `gimbal_frm` is placed and through its clock tree, and its first global route ends without overflow, but after the repair on the global routes 21 overflows are left at the edges of channel 0-1, so the flow stopped before detailed routing (run T05). With 9 um channels, which the flow now uses, no overflow is left, but the flow's timing after the last global route misses setup by 113 ps and hold by 63.6 ps (run T06). T06 routed in detail with 0 violations and then stopped at the final report, because at 9 um channels event memory 1 stands between two VDD straps and its VDD is not connected. Its GDS, merged by hand, went through a whole sign-off run that fails: gate simulation fails on the final netlist, because the port register step moved registers onto leaf nets of other clock gates; the slice's scan_in paths miss setup in the functional modes; port registers sit up to 182 ps from the mean arrival (record T03 to T06). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
+The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, and again as run S06 on the view GDS that the top merges). The top `gimbal_frm` routes in detail from synthesis on the current flow (run T08). Its clock gates' trees and the south band's ungated registers are built again as fishbones after the tree, and the port registers then sit within 33 ps of the mean arrival in the flow. A sign-off run of T08's routed base, without DRC, passes gate simulation, both equivalence checks, the grid, the macros, power and LVS. It misses setup by 80 ps and hold by 44 ps, port skew by 4.8 ps, clock-pin slew at four pins, slew at 128 pins, and IR drop (7.0% against 2%), and its crossings check fails where a synchroniser's first stage feeds a lockup latch on a chain. The scripted ECO stage on that base repairs timing and slew and moves the synchroniser stage on its chain (record T08). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; T05 is commit 630f98b; T06 is commit 0ce78c3. Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 0052269; CI repeats them.
+Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; S06 is commit b066b4b on S05's layout; T08 ran the flow of d33aa5b on the RTL of 053915c to its routed database (T08 base), and the ECO stage of 74e26ce on that database. Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 0052269; CI repeats them.
 
 | Target | Required | Slice `frm_slice` | Top `gimbal_frm` |
 |---|---|---|---|
-| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S05) | -300 ps at SS in sign-off, lockup latch to a slice's scan_in (T06) |
-| Hold | met at SS and FF | +9.6 ps at FF (S05) | -81 ps at FF in sign-off, scan_in to an SI pin (T06) |
-| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S05) | `signoff --early` passes on the placement (T05) |
-| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `signoff --early` passes (T05); port registers -22.4 to +22.0 ps of the mean after the tree (T06) |
+| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S05) | -79.7 ps at SS in sign-off, `desc2_data` to `u_port2.error_data` (T08 base) |
+| Hold | met at SS and FF | +9.6 ps at FF (S05) | -44.0 ps at FF in shift (`scan_in[4]` to an SI pin) and -34.7 ps in func (T08 base) |
+| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S05) | sign-off `sdc` passes (T08 base) |
+| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `sdc` passes; port registers 46.8 ps from the mean at SS against 42, 119 of 900 over (T08 base), -28.8 to +32.5 ps in the flow after the tree (T08) |
 | Throughput | 595 Mpps per port | 595.24 Mpps, slowest port (S05) | same bench |
 | Latency | at most 13 cycles, descriptor to record | 12 cycles (S05) | same bench |
-| Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S05) | 16.8% at placement, 19.1% after the tree, a miss (T06) |
-| Channels between slices | at most 12 um | | 9.02, 9.02, 8.97 um (T06) |
-| Outline | top about 2:1 | 79.974 x 120.15 um (S05) | 354.456 x 176.31 um, 2.01:1 (T06) |
-| SLVT | at most 25% of cells | 21.6% (S05) | 9.5% after the tree (T06) |
-| Hold buffers | under 10% of cell area | 2.7% (S05) | 7.8% after the tree (T06) |
-| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | not run |
-| Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S05) | not run |
-| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops, flushed on the final netlist (S05) | 40 of 344 to 346 flops, flushed on the database after the tree (T05) |
+| Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S05) | 19.0% after the tree, a miss (T08) |
+| Channels between slices | at most 12 um | | 9.02, 9.02, 8.97 um (T08) |
+| Outline | top about 2:1 | 79.974 x 120.15 um (S05) | 354.456 x 176.31 um, 2.01:1 (T08) |
+| SLVT | at most 25% of cells | 21.6% (S05) | 9.4% after the tree (T08) |
+| Hold buffers | under 10% of cell area | 2.7% (S05) | 7.6% after the tree (T08) |
+| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | 7.0% (VSS) and 6.4% (VDD) at event memory 1, 3.9% at the cells of the north-west corner, on the traffic run at 39.7 mW (T08 base) |
+| Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S05) | 6.53 mW per event memory (128x64) and 3.35 mW per tenant memory (256x64) from Liberty, nothing added (T08 base) |
+| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops, flushed on the final netlist (S05) | 40 of 344 to 346 flops, no clock change without a lockup latch, after the tree (T08) |
 | MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S05) | same bench |
-| Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 placed (S05) | 20,418 at synthesis, 26,009 after the tree (T06) |
+| Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 placed (S05) | 20,241 at synthesis, 25,767 after the tree (T08) |
 | Macros | 22 | 4 per slice (S05) | 6 of its own and 16 in the slices (T05) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S05) | 27 of 30, 20 of 20; the three left change no output (see below) |
 | Coverage | 90% of lines and branches | 100% and 98.6% (S05) | 99.8% and 99.1% |
-| DRC, LVS | no marker beyond a stock block's | both pass (S05) | LVS not traced: the slice's GDS differs from its library; DRC finds V6 spacing in the grid's via arrays and M4 markers near slice 0 (T06) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S05, 7389ceb) | SIGNOFF FAIL (T06): gatesim, equiv, rtl, clocks, slack, electrical, grid, macros, drc, lvs, power, ir open |
+| DRC, LVS | no marker beyond a stock block's | both pass (S05) | LVS passes (T08 base); DRC not yet run on T08 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S05, 7389ceb) | SIGNOFF FAIL (T08 base, without DRC): crossings, routing and levels fail; slack, clocks, electrical and ir open |
 
 Open items are listed in `signoff/pending`, one row each with its figure and reason. The bench's MBIST abort run enters MBIST for one cycle and for two (``scan_mode`` low with the start set), each in both phases of steady streams on all four ports. It checks that no record from before the entry reaches ``rec_data`` and that the tenant totals read zero afterwards. The top's three surviving mutants change no output. Bit 28 of the forwarding window's period select is never 1, because the decay register is clamped to 26. The MBIST control's `armed` flag is read in no state where the mutant changes it (a k-induction proof of this was run outside the repository and is not kept). Without its reset, the merge's event ready can differ only while the top is in reset. Whatever the merge then takes from a slice is lost, because its capture registers are still reset, and since commit 0052269 the top's reset lasts until the slices are in reset themselves.
 
@@ -52,7 +52,7 @@ It checks that the committed bench vectors are what the model writes, runs `sign
 | `make test` | `signoff` on both levels: lock, design, bench, coverage, mutants |
 | `make slice-place`, `make slice`, `make slice-views` | slice to placement, to GDS, and its views for the top |
 | `make slice-eco` | the scripted ECO stage on the routed slice, which `make slice-views` runs first |
-| `make top-place`, `make top` | top to placement and to GDS on the slice's views; `make top` routed in detail first in run T06 and stops at the final report's power-grid check |
+| `make top-place`, `make top` | top to placement and to GDS on the slice's views, with the scripted ECO stage on the routed base (`TOP_ECO=0` stops at the base) |
 | `make top-power-sources` | writes the bump feed points that the top's sign-off configuration includes |
 | `make power-peak` | sign-off's power check on the traffic and the MBIST run of each level, and the level's workload against the higher |
 | `make signoff` | every level from a clean build to GDS, then `signoff` and our own checks |

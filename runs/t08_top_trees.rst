@@ -136,3 +136,7 @@ wires of the nets it split. Its first detailed route stopped with DRT-1231 on
 ``u_decoder.inject_data[116]``'s SE pin, after which the stage took up every
 wire and began to route again. That run was stopped, and the stage now takes
 up only that net's wires first.
+
+The MBIST run on the same base draws 38.4 mW against the traffic run's
+39.7 mW, so the traffic run, which the configuration takes, is the top's peak
+(``scripts/power_peak.py`` on both reports: POWER PEAK PASS).

@@ -23,7 +23,7 @@ Figures name their run (records in `runs/`) and the commit that the run built. S
 | Outline | top about 2:1 | 79.974 x 120.15 um (S05) | 354.456 x 176.31 um, 2.01:1 (T08) |
 | SLVT | at most 25% of cells | 21.6% (S05) | 9.4% after the tree (T08) |
 | Hold buffers | under 10% of cell area | 2.7% (S05) | 7.6% after the tree (T08) |
-| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | 7.0% (VSS) and 6.4% (VDD) at event memory 1, 3.9% at the cells of the north-west corner, on the traffic run at 39.7 mW (T08 base) |
+| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | 7.0% (VSS) and 6.4% (VDD) at event memory 1, 3.9% at the cells of the north-west corner, on the traffic run, the peak: 39.7 mW against 38.4 mW for the MBIST run (T08 base) |
 | Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S05) | 6.53 mW per event memory (128x64) and 3.35 mW per tenant memory (256x64) from Liberty, nothing added (T08 base) |
 | Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops, flushed on the final netlist (S05) | 40 of 344 to 346 flops, no clock change without a lockup latch, after the tree (T08) |
 | MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S05) | same bench |

@@ -124,8 +124,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export PROJECT_FLOW_SCRIPTS = $(TOP_PROJECT)/flow/scripts
 
-# Port registers are held within 30 ps of the mean clock arrival after the tree, inside sign-off's 42 ps.
-export PORT_SKEW_WINDOW_PS = 30
+# Port registers are held within 25 ps of the mean clock arrival after the tree, inside sign-off's 42 ps. On
+# run T08 they moved up to 14 ps further out between the tree and the extracted layout, where a window of
+# 30 ps left 12.
+export PORT_SKEW_WINDOW_PS = 25
 
 # The stock repair after the tree runs before the SDC is read again, so it is skipped and cts_repair.tcl
 # repairs instead.

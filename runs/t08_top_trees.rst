@@ -140,3 +140,29 @@ up only that net's wires first.
 The MBIST run on the same base draws 38.4 mW against the traffic run's
 39.7 mW, so the traffic run, which the configuration takes, is the top's peak
 (``scripts/power_peak.py`` on both reports: POWER PEAK PASS).
+
+Our own checks on the routed base
+=================================
+
+The scan flush of T08's routed base with the slice's final netlist shifts all
+40 chains as ordered (13,824 scan flops). Its first run stopped in Icarus,
+because both levels' databases are named ``6_final.odb`` and the script wrote
+both netlists to one file; it now names them by level.
+
+Flat timing (``make flat-timing``, both final netlists, in ps; x is across a
+slice's edge, v is sign-off by the views):
+
+========  ======  ======  ======  =======  ======  =======  ======
+Mode      Corner  Setup   Hold    x setup  x hold  v setup  v hold
+========  ======  ======  ======  =======  ======  =======  ======
+func      slow    -85.7   -15.9   +26.4    -15.9   -79.7    -9.7
+shift     slow    +54.3   -15.9   +4440.1  -15.9   +54.3    -9.7
+func      fast    +115.3  -34.7   +312.8   -27.0   +125.1   -34.7
+shift     fast    +418.7  -27.0   +4687.4  -27.0   +418.7   -44.0
+========  ======  ======  ======  =======  ======  =======  ======
+
+``make clock-levels`` at the slow corner: the top's 3,836 flops arrive from
+568 to 768 ps (a spread of 200 ps), each slice's flops over 42 ps, and slice 2
+48 ps after slices 0 and 1. At the fast corner the paths from slice 2 into the
+top see the capture 55 ps before the launch on average, and the top's hold
+misses at the slices' edges are those paths.

@@ -23,11 +23,12 @@ def run(command, log):
     return result.stdout
 
 
-def netlist(path, out):
+def netlist(path, out, role):
     """The Verilog of a database, written by OpenROAD, or the given Verilog."""
     if not path.endswith(".odb"):
         return ROOT / path
-    stem = pathlib.Path(path).stem
+    # Both levels' final databases are named 6_final.odb.
+    stem = f"{role}_{pathlib.Path(path).stem}"
     verilog = out / f"{stem}.v"
     (out / f"{stem}.tcl").write_text(f"read_db {ROOT / path}\nwrite_verilog {verilog}\n")
     run(["openroad", "-no_init", "-exit", str(out / f"{stem}.tcl")], out / f"{stem}_write_verilog.log")
@@ -135,10 +136,10 @@ def main():
     out = ROOT / arguments.out
     out.mkdir(parents=True, exist_ok=True)
 
-    verilogs = [netlist(arguments.netlist, out)]
+    verilogs = [netlist(arguments.netlist, out, "level")]
     block = None
     if arguments.block:
-        verilogs.append(netlist(arguments.block[0], out))
+        verilogs.append(netlist(arguments.block[0], out, "block"))
         block = chain_order(arguments.block[1])
     chains = chain_order(arguments.chains, block)
     top = re.search(r"^module\s+(\w+)", verilogs[0].read_text(), re.M)[1]

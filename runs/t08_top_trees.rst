@@ -42,6 +42,7 @@ c4a    T08         lifts through clock gates too                          -24.7.
 c4b    T08         each lift kept only if the worst register improves     -29.9..+89.5     \-            +1.3 / -4.0
 c4c    T08         c4b, and every gate's tree built again as a fishbone   -28.4..+91.0     559           +1.3 / +4.8
 T08    T08         c4c, and the south band's ungated registers as well    -28.8..+32.5     3,672         +0.4 / +4.8
+c5     T08         T08, leaf nets only, window 25 ps (34d6fd5)            -22.7..+24.2     3,552         +1.0 / +4.8
 =====  ==========  =====================================================  ===============  ============  ==============
 
 * ``-balance_levels`` evened the levels across the gates and cut the hold
@@ -166,3 +167,7 @@ shift     fast    +418.7  -27.0   +4687.4  -27.0   +418.7   -44.0
 48 ps after slices 0 and 1. At the fast corner the paths from slice 2 into the
 top see the capture 55 ps before the launch on average, and the top's hold
 misses at the slices' edges are those paths.
+
+c5, the tree stage of 34d6fd5 on T08's placement, holds the port registers
+within 25 ps of the mean, for the 14 ps that they moved by the extracted
+layout. It has not been routed.

@@ -22,7 +22,8 @@ T05    top        630f98b  global route    +1.2         0           -3.9       2
 T06    top        0ce78c3  detailed route  -113.0       \-          -63.6      0         \-     3,728
 T07    top        890eb23  global route    -69.8        \-          -62.9      0         \-     \-
 S06    frm_slice  b066b4b  sign-off        +24.0 (so)   0           +9.6 (so)  0         0      2,118
-T08    top        d33aa5b  detailed route  -79.7 (so)   -2,471      -44.0 (so) 0         3      3,769
+T08b   top        d33aa5b  detailed route  -79.7 (so)   -2,471      -44.0 (so) 0         3      3,769
+T08    top        74e26ce  GDS, sign-off   -39.5 (so)   -676        -112 (so)  0         5      3,812
 =====  =========  =======  ==============  ===========  ==========  =========  ========  =====  =========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -35,9 +36,10 @@ and taps after the tree. T06 ran the flow of e98ac22 with 9 um channels set
 on the command line, which is the flow of 0ce78c3. Their record is "T03 to T06: the
 top on the signed-off slice views", which also gives T07. S06 is sign-off
 alone on S05's layout, with the view GDS whose via cells carry the slice's
-name. T08's row is its routed base before the ECO stage, timed by sign-off
-without DRC; its DRC column counts the detailed router's own markers, and its
-area is sign-off's cell area. Its record is "T08: the top's clock trees built
+name. T08b is T08's routed base before the ECO stage, timed by sign-off
+without DRC, and T08 is the ECO stage of 74e26ce on it, with a whole sign-off
+run; their DRC column counts the detailed router's markers (sign-off's DRC
+passes on T08), and their area is sign-off's cell area. Its record is "T08: the top's clock trees built
 for ports".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -171,3 +171,42 @@ misses at the slices' edges are those paths.
 c5, the tree stage of 34d6fd5 on T08's placement, holds the port registers
 within 25 ps of the mean, for the 14 ps that they moved by the extracted
 layout. It has not been routed.
+
+The ECO stage and the whole sign-off run
+========================================
+
+The stage's detailed route (``flow/scripts/eco.tcl`` of 74e26ce) ran 64
+rounds in about 80 minutes with no DRT-1231 and left 5 M3 markers at the
+slices' south edges. The final report found every supply shape connected and
+read setup -39.5 ps and hold -112.3 ps.
+
+The whole ``signoff run`` of T08 (10 cores, 15 minutes, DRC on 130 of 648
+windows) ended SIGNOFF FAIL with 21 checks passing. Its three failures were
+rows of ``signoff/pending`` under which nothing failed any more (crossings,
+DRC and levels), which are removed. Open:
+
+==========  ================================================  ===============
+Check       T08                                               T08 base
+==========  ================================================  ===============
+slack       setup -39.5 ps at SS (decoder, 48 endpoints),     -79.7 / -44.0
+            hold -112.3 ps at FF (slice 0 to its link)
+clocks      port skew 44.2 ps at SS (42), 49 of 900 over;     46.8 ps, 119
+            clock-pin slew 92.6 ps at TT on 5 pins (60)
+electrical  37 pins over 0.32 ns at SS, worst 0.544 ns at     128 pins
+            ``tck``'s leaves
+ir          7.4% on VSS at ``u_event_ram1.u_mem`` (2%),        7.0%
+            114.8 mW with the slices' own runs
+routing     5 M3 markers from the router                      3
+==========  ================================================  ===============
+
+* The ECO's repair met setup and hold with its margins on the base's
+  extracted parasitics, but its detailed route rerouted the clock branch from
+  ``wire5522`` to five leaves in the west strip. At FF that stage to
+  ``clkbuf_leaf_1_clk_regs`` went from 55.3 ps on the base to 194.1 ps, and
+  the link 0 registers behind it miss hold by up to 112 ps. The stage keeps no
+  clock net's wires fixed and sets no clock layers; that is the next change.
+* The scan flush of T08's final netlist shifts all 40 chains as ordered
+  (344 to 346 flops each); chain 3 now holds the reset synchroniser's first
+  stage.
+* Not changed in this run and still missed: the IR drop, the ``tck`` tree's
+  slew, and the utilization of the top's own region (19.0%).

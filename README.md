@@ -4,7 +4,7 @@ Gimbal-FRM is a four-port per-flow TCP rate meter for the congestion-telemetry s
 
 ![The top of run T08, routed: four slices in a row, the six memories upright along the north edge, the top's cells in the north band, the channels and the south band, under the supply mesh](runs/pictures/gimbal_frm_t08.png)
 
-The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, and again as run S06 on the view GDS that the top merges). The top `gimbal_frm` routes in detail from synthesis on the current flow (run T08). Its clock gates' trees and the south band's ungated registers are built again as fishbones after the tree, and the port registers then sit within 33 ps of the mean arrival in the flow. A sign-off run of T08's routed base, without DRC, passes gate simulation, both equivalence checks, the grid, the macros, power and LVS. It misses setup by 80 ps and hold by 44 ps, port skew by 4.8 ps, clock-pin slew at four pins, slew at 128 pins, and IR drop (7.0% against 2%), and its crossings check fails where a synchroniser's first stage feeds a lockup latch on a chain. The scripted ECO stage on that base repairs timing and slew and moves the synchroniser stage on its chain (record T08). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
+The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, and again as run S06 on the view GDS that the top merges). The top `gimbal_frm` goes from synthesis to GDS on the current flow, with its scripted ECO stage on the routed base (run T08). Its clock gates' trees and the south band's ungated registers are built again as fishbones after the tree. The whole sign-off run of T08 passes gate simulation, both equivalence checks, crossings, the grid, the macros, power, LVS and DRC. It misses setup by 39.5 ps and hold by 112 ps (a clock branch that the ECO's detailed route lengthened), port skew by 2.2 ps, clock-pin slew at five pins, slew at 37 pins, and IR drop (7.4% against 2%), and the router left 5 M3 markers (record T08). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
 
 ## Targets against measured results
 
@@ -12,10 +12,10 @@ Figures name their run (records in `runs/`) and the commit that the run built. S
 
 | Target | Required | Slice `frm_slice` | Top `gimbal_frm` |
 |---|---|---|---|
-| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S05) | -79.7 ps at SS in sign-off, `desc2_data` to `u_port2.error_data` (T08 base) |
-| Hold | met at SS and FF | +9.6 ps at FF (S05) | -44.0 ps at FF in shift (`scan_in[4]` to an SI pin) and -34.7 ps in func (T08 base) |
-| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S05) | sign-off `sdc` passes (T08 base) |
-| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `sdc` passes; port registers 46.8 ps from the mean at SS against 42, 119 of 900 over (T08 base), -28.8 to +32.5 ps in the flow after the tree (T08) |
+| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S05) | -39.5 ps at SS in sign-off, in the decoder (T08); -79.7 ps on its routed base |
+| Hold | met at SS and FF | +9.6 ps at FF (S05) | -112.3 ps at FF in sign-off, slice 0's MBIST address into its link, behind a clock branch that the ECO's route lengthened (T08); -44.0 ps on its routed base |
+| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S05) | sign-off `sdc` passes (T08) |
+| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `sdc` passes; port registers 44.2 ps from the mean at SS against 42, 49 of 900 over (T08), -28.8 to +32.5 ps in the flow after the tree |
 | Throughput | 595 Mpps per port | 595.24 Mpps, slowest port (S05) | same bench |
 | Latency | at most 13 cycles, descriptor to record | 12 cycles (S05) | same bench |
 | Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S05) | 19.0% after the tree, a miss (T08) |
@@ -23,16 +23,16 @@ Figures name their run (records in `runs/`) and the commit that the run built. S
 | Outline | top about 2:1 | 79.974 x 120.15 um (S05) | 354.456 x 176.31 um, 2.01:1 (T08) |
 | SLVT | at most 25% of cells | 21.6% (S05) | 9.4% after the tree (T08) |
 | Hold buffers | under 10% of cell area | 2.7% (S05) | 7.6% after the tree (T08) |
-| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | 7.0% (VSS) and 6.4% (VDD) at event memory 1, 3.9% at the cells of the north-west corner, on the traffic run, the peak: 39.7 mW against 38.4 mW for the MBIST run (T08 base) |
+| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak: 18.8 mW against 16.6 mW for the MBIST run (S05) | 7.4% (VSS) and 6.7% (VDD) at event memory 1 on the traffic run at 114.8 mW with the slices' runs (T08); traffic is the peak, 39.7 mW against 38.4 mW for MBIST in the top's own cells (T08 base) |
 | Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S05) | 6.53 mW per event memory (128x64) and 3.35 mW per tenant memory (256x64) from Liberty, nothing added (T08 base) |
-| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops, flushed on the final netlist (S05) | 40 of 344 to 346 flops, no clock change without a lockup latch, after the tree (T08) |
+| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops, flushed on the final netlist (S05) | 40 of 344 to 346 flops, flushed on the final netlist; no clock change without a lockup latch after the tree (T08) |
 | MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S05) | same bench |
 | Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 placed (S05) | 20,241 at synthesis, 25,767 after the tree (T08) |
 | Macros | 22 | 4 per slice (S05) | 6 of its own and 16 in the slices (T05) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S05) | 27 of 30, 20 of 20; the three left change no output (see below) |
 | Coverage | 90% of lines and branches | 100% and 98.6% (S05) | 99.8% and 99.1% |
-| DRC, LVS | no marker beyond a stock block's | both pass (S05) | LVS passes (T08 base); DRC not yet run on T08 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S05, 7389ceb) | SIGNOFF FAIL (T08 base, without DRC): crossings, routing and levels fail; slack, clocks, electrical and ir open |
+| DRC, LVS | no marker beyond a stock block's | both pass (S05) | both pass (T08); the router left 5 M3 markers, which `routing` reports |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S05, 7389ceb) | SIGNOFF FAIL (T08): slack, clocks, electrical, ir and routing open, and three rows of `signoff/pending` that no longer failed |
 
 Open items are listed in `signoff/pending`, one row each with its figure and reason. The bench's MBIST abort run enters MBIST for one cycle and for two (``scan_mode`` low with the start set), each in both phases of steady streams on all four ports. It checks that no record from before the entry reaches ``rec_data`` and that the tenant totals read zero afterwards. The top's three surviving mutants change no output. Bit 28 of the forwarding window's period select is never 1, because the decay register is clamped to 26. The MBIST control's `armed` flag is read in no state where the mutant changes it (a k-induction proof of this was run outside the repository and is not kept). Without its reset, the merge's event ready can differ only while the top is in reset. Whatever the merge then takes from a slice is lost, because its capture registers are still reset, and since commit 0052269 the top's reset lasts until the slices are in reset themselves.
 

@@ -210,3 +210,16 @@ routing     5 M3 markers from the router                      3
   stage.
 * Not changed in this run and still missed: the IR drop, the ``tck`` tree's
   slew, and the utilization of the top's own region (19.0%).
+
+Flat timing of T08's final netlists, in ps:
+
+========  ======  ======  =======  =======  =======  =======  =======
+Mode      Corner  Setup   Hold     x setup  x hold   v setup  v hold
+========  ======  ======  =======  =======  =======  =======  =======
+func      slow    -39.2   -5.4     +28.1    -5.4     -39.5    +5.7
+func      fast    +120.6  -117.2   +313.9   -117.2   +127.2   -112.3
+shift     fast    +526.2  -117.2   +4678.1  -117.2   +526.2   -112.3
+========  ======  ======  =======  =======  =======  =======  =======
+
+Flat and by the views agree within 5 ps on the worst paths. The worst hold is
+the path across slice 0's edge behind the lengthened clock branch.

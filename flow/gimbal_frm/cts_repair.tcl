@@ -63,6 +63,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 
 source $::env(TOP_FLOW_DIR)/gated_trees.tcl
+source $::env(TOP_FLOW_DIR)/clock_spans.tcl
 
 # The port registers are brought within the window of the mean arrival, and the SDC is read again so that the
 # port budgets count from the new mean.

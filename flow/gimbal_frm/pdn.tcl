@@ -5,8 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP GRID
-# Under every bump column runs a pair of M9 straps and under every bump row a pair of M8 straps, so each
-# bump finds its own rail whichever net it carries.
+# M8 and M9 carry nothing but the supply, so both run as a full mesh of VDD and VSS straps, eight pairs to a
+# bump pitch, with a VDD strap centred under every bump column and row. Each bump's pad then covers two or
+# three straps of its own net. With only one pair under each bump row and column, each rail reached 7.4%
+# of drop at the event memories (run T08), because one 1.6 um strap carried a bump's current 25 um and more.
 source $::env(TOP_FLOW_DIR)/bumps.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +20,10 @@ set bumps [bump_grid]
 set first_column [lindex $bumps 0 1]
 set first_row [lindex $bumps 0 2]
 set mesh_width 1.6
-set mesh_spacing 2.4
-set pair_offset [expr {$mesh_spacing / 2 + $mesh_width}]
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set mesh_offset_x [expr {fmod($first_column - $mesh_width / 2 - $core_left, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($first_row - $mesh_width / 2 - $core_bottom, $mesh_pitch)}]
 foreach bump $bumps {
   puts [format "  bump %s %.3f %.3f" {*}$bump]
 }
@@ -29,10 +33,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$first_row - $pair_offset - $core_bottom}] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$first_column - $pair_offset - $core_left}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_y -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset_x -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 # The default stacked arrays put V6 cuts 34 nm apart, inside the deck's V6 spacing (run T06: 21,838 markers).

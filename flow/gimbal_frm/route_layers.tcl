@@ -35,5 +35,4 @@ estimate_parasitics -global_routing
 utl::info FLW 993 [format "after the final global route: setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Detailed routing keeps signals on M2 to M7, and M8 to the supply mesh.
-set_routing_layers -clock M4-M7 -signal M2-M7
+source $::env(TOP_FLOW_DIR)/detail_layers.tcl

@@ -174,3 +174,41 @@ for {set segment 0} {$segment < $segments} {incr segment} {
 }
 close $order_file
 utl::info FLW 943 "$total scan flops in $segments segments, $lockups lockup latches"
+
+# SCAN PORT BUFFERS
+# The flow buffers its ports before global placement, while the scan ports were still open or tied, so each
+# scan port gets its buffer here, at the port, as every other port has.
+proc scan_port_buffer {port} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  set cells [$net getITerms]
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set inner [odb::dbNet_create $block "${name}_inner"]
+  foreach iterm $cells {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$port getName]]} {
+    incr port_buffers [scan_port_buffer $port]
+  }
+}
+utl::info FLW 944 "$port_buffers scan port buffers"

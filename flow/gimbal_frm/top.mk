@@ -54,7 +54,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
-		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl
+		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

@@ -52,6 +52,10 @@ foreach inst [$block getInsts] {
 # Wires grew in routing after the last repair, so slew is repaired on the
 # extracted parasitics, with the flow's margins.
 remove_fillers
+# The global router gets the level's own layers and adjustments, which the routed database does not keep
+# as the flow's global route had them. Without them the top's router saw M7 closed over the slices, and
+# detailed routing rerouted a clock branch across slice 0 that was not touched (run T08).
+source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 5 -verbose
@@ -89,6 +93,7 @@ dict for {name pins} $after {
 }
 utl::info FLW 952 "$touched nets rerouted"
 global_route -end_incremental
+source_env_var_if_exists ECO_ROUTE_LAYERS_TCL
 
 # DETAILED ROUTING
 set_propagated_clock [all_clocks]

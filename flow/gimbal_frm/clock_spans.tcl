@@ -110,8 +110,8 @@ foreach net [clock_span_nets tck] {
     set y [expr {round($y / [llength $group])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 976 "[$net getName]: [llength $group] loads behind clock_span_buf_$index at\
+    utl::info FLW 978 "[$net getName]: [llength $group] loads behind clock_span_buf_$index at\
       [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] um"
   }
 }
-utl::info FLW 977 "$span_buffers buffers on tck branches"
+utl::info FLW 979 "$span_buffers buffers on tck branches"

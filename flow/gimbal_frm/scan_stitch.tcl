@@ -182,7 +182,7 @@ proc scan_port_buffer {port} {
   set block [ord::get_db_block]
   set net [$port getNet]
   set cells [$net getITerms]
-  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getInst] getMaster] getName]]} {
+  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
     return 0
   }
   set name [string map {[ _ ] {}} [$port getName]]

@@ -64,6 +64,7 @@ source $::env(TOP_SDC_FILE)
 
 source $::env(TOP_FLOW_DIR)/gated_trees.tcl
 source $::env(TOP_FLOW_DIR)/clock_spans.tcl
+source $::env(TOP_FLOW_DIR)/gate_balance.tcl
 
 # The port registers are brought within the window of the mean arrival, and the SDC is read again so that the
 # port budgets count from the new mean.

@@ -259,16 +259,18 @@ grid must land on these points, because the block's mesh runs under them.
 =============  ================================================================
 Layer          Top grid
 =============  ================================================================
-M9             a VDD and VSS pair under every bump column, 1.6 um wide and
-               2.4 um apart
-M8             a VDD and VSS pair under every bump row, same width and spacing
+M9             upright straps 1.6 um wide, VDD and VSS alternating every
+               3.125 um (eight pairs to a bump pitch), VDD centred under
+               every bump column
+M8             the same across, VDD centred under every bump row
 M7             straps 0.544 um wide at a 10.8 um pitch for each net
 M1, M2         followpins on every row
 M6             straps over the memories at an 8.64 um pitch, which cross the
                memories' M4 supply and carry it up to M7
 =============  ================================================================
 
-Each bump finds a strap of its net under it, whichever net it carries.
+Each bump's pad covers two or three straps of its own net, whichever net it
+carries.
 The slice has M1 and M2 followpins, M5 straps at a 2.16 um pitch, and M6 straps
 in the two thirds of M6 that it keeps for itself. Its supply pins are on M6,
 where the top's M7 straps land through M6 to M7 vias.

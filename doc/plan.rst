@@ -655,8 +655,10 @@ Power grid and IR drop
 ======================
 
 Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating. The
-top grid runs M1 and M2 followpins, M7 straps, and an M8 and M9 mesh under the
-bumps. The sign-off power sources are points spread over each bump's pad
+top grid runs M1 and M2 followpins, M7 straps, and a full M8 and M9 mesh,
+eight VDD and VSS pairs to a bump pitch. A mesh of one pair under each bump
+row and column read 7.4% of drop at the event memories (run T08), because a
+single 1.6 um strap carried each bump's current 25 um and more. The sign-off power sources are points spread over each bump's pad
 footprint on the M9 straps, because one point per bump reads about twice the
 drop. The slice grid runs followpins and M5 and M6 straps, with its supply
 pins on M6, where the top's M7 straps land.
@@ -683,7 +685,7 @@ Clocks and timing
 ``clk`` (0.840 ns) enters at the west strip. The top's clock tree balances to
 each slice's ``clk`` pin using the slice's insertion delay from its abstract,
 and our own script measures skew and insertion delay across the levels.
-``tck`` (20 ns) is asynchronous to ``clk`` and stays inside the west strip.
+``tck`` (20 ns) is asynchronous to ``clk`` and enters at the west strip.
 Its only crossings are the MBIST start and ``done``, each through
 ``frm_sync``.
 
@@ -691,8 +693,13 @@ The stock tree builder left the port registers behind one clock gate spread
 over 86 ps, and reached the south band's ungated registers only by branches
 around the slices (run T08). After the tree, each clock gate's tree and the
 ungated registers under each slice are therefore built again as a fishbone,
-one trunk buffer and one leaf buffer for each twelve registers, and the port
-register step brings every port register within 30 ps of the mean arrival.
+one trunk buffer and one leaf buffer for each twelve registers. Each clock
+gate is then moved up the tree or delayed until its registers sit within
+12 ps of the ungated registers' mean, and the port register step brings every
+port register within 25 ps of the mean arrival. The TAP's status shift
+register stands beside the status that it captures, so ``tck``'s leaves
+spread over the die. Every group of ``tck`` loads that stands more than 30 um
+from the rest of its net gets a buffer of its own.
 
 * Uncertainty is 25 ps for setup and 8 ps for hold, with a 5% derate early and
   late on cells and nets. The fakeram views are typical only and carry a 10%

@@ -6,25 +6,26 @@ One row for each run that decided something. Setup and hold are the worst
 slack at SS and FF in the flow's SDC, or sign-off's where marked. Area is the
 standard-cell area of the level's own cells.
 
-=====  =========  =======  ==============  ===========  ==========  =========  ========  =====  =========
-Run    Level      Commit   Stage reached   Setup (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area um2
-=====  =========  =======  ==============  ===========  ==========  =========  ========  =====  =========
-S01    frm_slice  654596c  placement       +2.7         0           \-         0         \-     1,994
-S02    frm_slice  9d02e26  GDS, sign-off   +16.5 (so)   0           +8.5 (so)  0         0      2,129
-S03    frm_slice  9d02e26  GDS, sign-off   -20.7 (so)   -148        +7.8       0         0      \-
-S04    frm_slice  968bb4e  GDS, sign-off   +1.5 (so)    0           +7.6 (so)  0         0      2,125
-T01    top        654596c  placement       +0.2         0           \-         3,308     \-     3,118
-T02    top        4cac00f  global route    -81.2        -1,882      +4.7       551       \-     3,437
-S05    frm_slice  7389ceb  GDS, sign-off   +24.0 (so)   0           +9.6 (so)  0         0      2,118
-T03    top        7389ceb  global route    +0.2         0           +4.7       317       \-     \-
-T04    top        630f98b  global route    +0.1         0           -31.7      3         \-     \-
-T05    top        630f98b  global route    +1.2         0           -3.9       21        \-     3,696
-T06    top        0ce78c3  detailed route  -113.0       \-          -63.6      0         \-     3,728
-T07    top        890eb23  global route    -69.8        \-          -62.9      0         \-     \-
-S06    frm_slice  b066b4b  sign-off        +24.0 (so)   0           +9.6 (so)  0         0      2,118
-T08b   top        d33aa5b  detailed route  -79.7 (so)   -2,471      -44.0 (so) 0         3      3,769
-T08    top        74e26ce  GDS, sign-off   -39.5 (so)   -676        -112 (so)  0         5      3,812
-=====  =========  =======  ==============  ===========  ==========  =========  ========  =====  =========
+====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
+Run   Level      Commit   Stage reached   Setup (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area um2
+====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
+S01   frm_slice  654596c  placement       +2.7         0         \-          0         \-   1,994
+S02   frm_slice  9d02e26  GDS, sign-off   +16.5 (so)   0         +8.5 (so)   0         0    2,129
+S03   frm_slice  9d02e26  GDS, sign-off   -20.7 (so)   -148      +7.8        0         0    \-
+S04   frm_slice  968bb4e  GDS, sign-off   +1.5 (so)    0         +7.6 (so)   0         0    2,125
+T01   top        654596c  placement       +0.2         0         \-          3,308     \-   3,118
+T02   top        4cac00f  global route    -81.2        -1,882    +4.7        551       \-   3,437
+S05   frm_slice  7389ceb  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T03   top        7389ceb  global route    +0.2         0         +4.7        317       \-   \-
+T04   top        630f98b  global route    +0.1         0         -31.7       3         \-   \-
+T05   top        630f98b  global route    +1.2         0         -3.9        21        \-   3,696
+T06   top        0ce78c3  detailed route  -113.0       \-        -63.6       0         \-   3,728
+T07   top        890eb23  global route    -69.8        \-        -62.9       0         \-   \-
+S06   frm_slice  b066b4b  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T08b  top        d33aa5b  detailed route  -79.7 (so)   -2,471    -44.0 (so)  0         3    3,769
+T08   top        74e26ce  GDS, sign-off   -39.5 (so)   -676      -112 (so)   0         5    3,812
+T09b  top        e5d4791  GDS, sign-off   -534.5 (so)  -51,400   -51.8 (so)  0         2    3,782
+====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
 9d02e26 before its change to the scan controls, and T01 ran on a stand-in of
@@ -40,6 +41,9 @@ name. T08b is T08's routed base before the ECO stage, timed by sign-off
 without DRC, and T08 is the ECO stage of 74e26ce on it, with a whole sign-off
 run; their DRC column counts the detailed router's markers (sign-off's DRC
 passes on T08), and their area is sign-off's cell area. Its record is "T08: the top's clock trees built
-for ports".
+for ports". T09b is T09's routed base on the flow of e5d4791, with a whole
+sign-off run; T09's ECO stage had not ended when it was recorded, and its
+TNS is sign-off's total at SS. Its record is "T09: the top's supply mesh and
+clock gates".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -117,6 +117,16 @@ while { [catch { detailed_route {*}$route_args } message] } {
   utl::warn FLW 953 "detailed route stopped: $message"
   incr attempts
   set net "NULL"
+  # The error's message may carry only its code; the pin is then read from the stage's log.
+  set log_name "$::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log"
+  if { ![regexp {Pin (\S+) does not have access point} $message] && [file exists $log_name] } {
+    set log_file [open $log_name]
+    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
+    close $log_file
+    if { [llength $found] } {
+      set message [lindex $found end-1]
+    }
+  }
   if { [regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]

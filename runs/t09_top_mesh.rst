@@ -152,5 +152,10 @@ Not run on T09
 * Flat timing, clock levels and the scan flush of the final netlists: their
   ``make`` targets depend on the slice's ECO stage, which reran when the ECO
   script changed and emptied the slice's ECO results while they read them. The
-  slice's ECO stage was run again (setup +23.8 ps, hold +10.0 ps before its
-  route, as on S05). The figures of T08 stand in ``signoff/pending``.
+  slice's ECO stage was run again and repeated S05's (105 nets rerouted,
+  setup +23.8 ps and hold +10.0 ps in the flow). The ECO script was edited
+  while that stage and T09's second stage ran. The slice's stage wrote its
+  database and then stopped on ``invalid command name "stroy"``, a piece of a
+  line of the edited script, so the running session read the script after
+  it had started. Its report and GDS were made from that database. The figures
+  of T08 stand in ``signoff/pending``.

@@ -138,6 +138,19 @@ record was written.
 Our own checks on the routed base
 =================================
 
+* Flat timing (``make flat-timing`` once the slice's ECO results were back),
+  in ps, with x across a slice's edge and v by the views:
+
+  ========  ======  ======  =====  =======  ======  =======  ======
+  Mode      Corner  Setup   Hold   x setup  x hold  v setup  v hold
+  ========  ======  ======  =====  =======  ======  =======  ======
+  func      slow    -534.2  +23.5  +38.2    +63.0   -534.5   +16.1
+  shift     slow    +333.0  +0.1   +4464.1  +63.0   +333.0   +0.1
+  func      fast    -119.6  -57.0  +334.5   -57.0   -119.9   -51.8
+  shift     fast    +511.3  -57.0  +4708.1  -57.0   +511.3   -51.8
+  ========  ======  ======  =====  =======  ======  =======  ======
+
+  The worst hold crosses a slice's edge, 5.2 ps worse flat than by the views.
 * Power peak: the traffic run draws 114.9 mW and the MBIST run 113.7 mW, both
   with the slices' own runs, so the traffic run stays the workload (POWER PEAK
   PASS).
@@ -149,13 +162,12 @@ Our own checks on the routed base
 Not run on T09
 ==============
 
-* Flat timing, clock levels and the scan flush of the final netlists: their
-  ``make`` targets depend on the slice's ECO stage, which reran when the ECO
-  script changed and emptied the slice's ECO results while they read them. The
+* Clock levels and the scan flush of the final netlists: their ``make``
+  targets depend on the slice's ECO stage, which reran when the ECO script
+  changed and emptied the slice's ECO results while they read them. The
   slice's ECO stage was run again and repeated S05's (105 nets rerouted,
   setup +23.8 ps and hold +10.0 ps in the flow). The ECO script was edited
   while that stage and T09's second stage ran. The slice's stage wrote its
   database and then stopped on ``invalid command name "stroy"``, a piece of a
   line of the edited script, so the running session read the script after
-  it had started. Its report and GDS were made from that database. The figures
-  of T08 stand in ``signoff/pending``.
+  it had started. The slice's report and GDS were made from that database.

@@ -159,10 +159,53 @@ Our own checks on the routed base
 * Scan paths: each ``scan_in`` reaches only SI pins, now through its port
   buffer, and every SE pin hangs on ``scan_en`` (SCAN PATHS PASS).
 
+What moved the port registers
+=============================
+
+Timed again from T09's databases (SS, the port registers in 22 um bins along
+the south band), the registers under slices 2 and 3 sat from -18.9 to +9.6 ps
+of the mean clock arrival after the tree, from +19.7 to +56.9 ps on the
+global route stage's database routed again with the flow's settings, and from
++25.7 to +67.0 ps extracted. Their clock comes from ``clkbuf_1_1__f_clk`` in channel 1-2
+(182 um, 78 um) to ``wire5553`` in the south band under slice 2 (228 um,
+6 um): 118 um apart, routed as 241 um, of which 127 um on M7, since a top net
+can cross a slice only on M7 and on the third of M6 that the slice leaves.
+That wire took 65.5 ps extracted, against 22.3 ps in the tree stage's
+estimate. The root's own wires from ``clk`` to the centre grew the same way
+(14.9 and 18.4 ps estimated, 46.4 and 51.5 ps extracted), but they are
+common to every register.
+
+The same cause gives the worst hold. Slice 0's link registers hang on a leaf
+net of the register tree driven from channel 0-1 (``wire5554``), routed as
+301 um round slice 0 to the west strip; at FF the link registers are clocked
+up to 0.41 ns after slice 0's clock pin. Fourteen hold buffers on the path
+were not enough (-51.8 ps).
+
+The tree stage's estimate cannot see these detours, and the global route can:
+from T10 on, the repair runs once more on the final global route. The port
+register step run there as well, on T09's final global route, put buffers
+ahead of 37 early groups but kept none of its 7 lifts of late subtrees, so the
+late side stayed at 74.8 ps, and the repair after it stopped on EST-0104; it
+is not in the flow.
+
+Clock levels and scan flush
+===========================
+
+Run on the routed base after this record was first written
+(``make scan-flush-final clock-levels TOP_VARIANT=t09 TOP_ECO=0``):
+
+* Scan flush of the final netlists: SCAN FLUSH PASS, 10 of 10 slice chains and
+  40 of 40 top chains shift as ordered.
+* Clock levels at SS: the top's flops from 596.6 to 882.9 ps (mean 641.2),
+  the slices' flops from 605.6 ps (slice 0) to 705.2 ps (slice 2), 42.1 ps
+  within a slice. Across a slice's edge, capture less launch, the worst is
+  +270.8 ps from slice 0 into the top (the link registers above) and -95.8 ps
+  from slice 2 into the top. At FF: +217.7 and -88.1 ps.
+
 Not run on T09
 ==============
 
-* Clock levels and the scan flush of the final netlists: their ``make``
+* Clock levels and the scan flush were first held back: their ``make``
   targets depend on the slice's ECO stage, which reran when the ECO script
   changed and emptied the slice's ECO results while they read them. The
   slice's ECO stage was run again and repeated S05's (105 nets rerouted,
@@ -171,3 +214,4 @@ Not run on T09
   database and then stopped on ``invalid command name "stroy"``, a piece of a
   line of the edited script, so the running session read the script after
   it had started. The slice's report and GDS were made from that database.
+  Both checks have since run (above).

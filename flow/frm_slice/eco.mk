@@ -11,7 +11,7 @@ SLICE_ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=eco
 # The final report extracts the repaired layout and times it at each corner,
 # and the GDS is merged from its DEF as in the base.
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-		flow/scripts/eco.tcl
+		flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 	rm -rf $(SLICE_ECO_RESULTS)
 	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(SLICE_RESULTS) ECO_SDC_FILE=$(CURDIR)/constraints/frm_slice_flow.sdc

@@ -4,3 +4,10 @@
 source $::env(TOP_FLOW_DIR)/sync_stages.tcl
 set moved [move_sync_first_stages $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt]
 utl::info FLW 963 "$moved synchroniser first stages moved on the chains"
+
+# CLOCK CHAINS
+# Late port registers are brought back by taking delay buffers out of the chains above them, on the routed
+# top's own parasitics; the SDC is read again so that the port budgets count from the new mean.
+source $::env(TOP_FLOW_DIR)/clock_chains.tcl
+clock_chains::run
+source $::env(ECO_SDC_FILE)

@@ -43,18 +43,28 @@ top-base: top-grt
 
 # ECO
 # Repair on the routed top, written as a flow variant of its own as on the slice, so that the routed base stays
-# as the flow left it. TOP_ECO=0 takes the base instead.
+# as the flow left it. TOP_ECO=0 takes the base instead. A detailed route that stops on a pin without an access
+# point lists the pin's net and is run again in a new session from the repaired, unrouted top, up to six times.
 TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
 # The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds.
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl
+		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl \
+		$(TOP_DIR)/clock_chains.tcl $(TOP_ROOT)/flow/scripts/port_registers.tcl \
+		$(TOP_ROOT)/flow/scripts/eco_route.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
-		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl
+		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl \
+	|| for attempt in 1 2 3 4 5 6; do \
+		test -f $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt || exit 1; \
+		listed=$$(wc -l < $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt); \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route$$attempt \
+			ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl && break; \
+		test $$attempt -lt 6 -a $$(wc -l < $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt) -gt $$listed || exit 1; \
+	done
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

@@ -106,60 +106,9 @@ utl::info FLW 955 "$overflow_gcells gcells over capacity after the incremental r
 source_env_var_if_exists ECO_ROUTE_LAYERS_TCL
 
 # DETAILED ROUTING
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-# The router can stop at DRT-1231 (a pin without an access point) on a net
-# that was not touched, where a new cell now stands beside the pin. That
-# net's wires are taken up and the routing run again, up to ten times; then
-# every wire is taken up and the design routed again from the global routes.
-set attempts 0
-while { [catch { detailed_route {*}$route_args } message] } {
-  utl::warn FLW 953 "detailed route stopped: $message"
-  incr attempts
-  set net "NULL"
-  # The error's message may carry only its code; the pin is then read from the stage's log.
-  set log_name "$::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log"
-  if { ![regexp {Pin (\S+) does not have access point} $message] && [file exists $log_name] } {
-    set log_file [open $log_name]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log_file]]
-    close $log_file
-    if { [llength $found] } {
-      set message [lindex $found end-1]
-    }
-  }
-  if { [regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    if { $inst != "NULL" } {
-      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
-      if { $iterm != "NULL" } {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  if { $net != "NULL" && $attempts <= 10 } {
-    utl::info FLW 954 "wires of [$net getName] taken up"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    continue
-  }
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-  break
-}
-if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The repaired, unrouted level is written first, so that a detailed route that stops can be run again from it
+# in a new session (eco_route.tcl).
+orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_unrouted.sdc
+set ::eco_in_session 1
+source $::env(PROJECT_FLOW_SCRIPTS)/eco_route.tcl

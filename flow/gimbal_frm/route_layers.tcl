@@ -38,37 +38,39 @@ utl::info FLW 993 [format "after the final global route: setup %.1f ps, hold %.1
 # REPAIR ON THE FINAL GLOBAL ROUTES
 # The final route takes other paths than the first where the channels and the south band are crowded, and
 # detailed routing follows its guides. On run T09 it ended at setup -617 ps where the first had left +0.4 ps:
-# the decoder's decode net behind place4217 ran from the south band up channel 0-1 and carried 77 fF.
-# Its clock wires that cross a slice were longer than the tree stage's estimates too. Extracted, the port
-# registers under slices 2 and 3 sat 26 to 67 ps after the mean clock arrival at SS; the final global route,
-# timed again on T09's database, put them 20 to 57 ps after it, and the tree stage -19 to +10 ps. Slice
-# 0's link registers hung on a register-tree leaf net of 301 um that runs round slice 0 to the west strip,
-# and their hold missed by 51.8 ps at FF against slice 0's outputs.
-# So the port register step and the repair run once more on the final routes, and only the nets that they
-# change are routed again. Overflow left by the incremental route is counted and left to detailed routing, as
-# in the ECO stage.
-global_route -start_incremental
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set ::port_skew_parasitics -global_routing
-source $::env(PROJECT_FLOW_SCRIPTS)/port_skew.tcl
-source $::env(TOP_SDC_FILE)
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-set incremental_report $::env(REPORTS_DIR)/congestion_incremental.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $incremental_report
-set overflow_gcells 0
-if {[file exists $incremental_report]} {
-  set report [open $incremental_report]
-  set overflow_gcells [regexp -all {violation type} [read $report]]
-  close $report
+# the decoder's decode net behind place4217 ran from the south band up channel 0-1 and carried 77 fF. Its
+# clock wires that cross a slice were longer than the tree stage's estimates too: slice 0's link registers
+# hung on a register-tree leaf net routed as 301 um round slice 0 to the west strip, and their hold missed
+# by 51.8 ps at FF against slice 0's outputs.
+# So the repair runs once more on the final routes, as the stock flow's repair after global routing does,
+# and only the nets that it changes are routed again. Overflow left by these incremental routes is counted
+# and left to detailed routing, as in the ECO stage.
+# The port register step was tried here too, on T09's final global route, where the port registers under
+# slices 2 and 3 sat up to 77.4 ps after the mean clock arrival: it put buffers ahead of 37 early groups,
+# kept none of the 7 lifts of late subtrees and moved no late register, so the late side stayed at 74.8 ps,
+# and the repair after it stopped on EST-0104 (inconsistent parasitics state).
+proc incremental_route_overflow {report_name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_name
+  set overflow_gcells 0
+  if {[file exists $report_name]} {
+    set report [open $report_name]
+    set overflow_gcells [regexp -all {violation type} [read $report]]
+    close $report
+  }
+  return $overflow_gcells
 }
-utl::info FLW 994 "incremental global route after the second repair ends with $overflow_gcells gcells over capacity"
+repair_design_helper
+set overflow_gcells [incremental_route_overflow $::env(REPORTS_DIR)/congestion_second_repair_design.rpt]
+utl::info FLW 994 "incremental global route after the second design repair ends with $overflow_gcells gcells over capacity"
 estimate_parasitics -global_routing
-utl::info FLW 995 [format "after the second repair: setup %.1f ps, hold %.1f ps" \
+repair_timing_helper
+set overflow_gcells [incremental_route_overflow $::env(REPORTS_DIR)/congestion_second_repair_timing.rpt]
+utl::info FLW 995 "incremental global route after the second timing repair ends with $overflow_gcells gcells over capacity"
+estimate_parasitics -global_routing
+utl::info FLW 996 [format "after the second repair: setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+check_placement -verbose
 
 source $::env(TOP_FLOW_DIR)/detail_layers.tcl

@@ -701,6 +701,15 @@ register stands beside the status that it captures, so ``tck``'s leaves
 spread over the die. Every group of ``tck`` loads that stands more than 30 um
 from the rest of its net gets a buffer of its own.
 
+The tree builder's estimate of a wire that crosses a slice is short, because
+a top net crosses a slice only on M7 and on the third of M6 that the slice
+leaves: on run T09 a tree wire of 118 um between channel 1-2 and the south
+band was routed as 241 um, and the port registers under slices 2 and 3 sat up
+to 67 ps after the mean arrival on the extracted layout. Two steps follow the
+routes. The repair runs once more on the final global route, and the ECO
+stage on the routed top takes delay buffers out of the chains above late port
+registers, timed on the extracted layout, before its own repair.
+
 * Uncertainty is 25 ps for setup and 8 ps for hold, with a 5% derate early and
   late on cells and nets. The fakeram views are typical only and carry a 10%
   derate.

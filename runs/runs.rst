@@ -25,6 +25,7 @@ S06   frm_slice  b066b4b  sign-off        +24.0 (so)   0         +9.6 (so)   0  
 T08b  top        d33aa5b  detailed route  -79.7 (so)   -2,471    -44.0 (so)  0         3    3,769
 T08   top        74e26ce  GDS, sign-off   -39.5 (so)   -676      -112 (so)   0         5    3,812
 T09b  top        e5d4791  GDS, sign-off   -534.5 (so)  -51,400   -51.8 (so)  0         2    3,782
+T10b  top        2339fbe  GDS, sign-off   -125.2 (so)  -3,000    -24.1 (so)  0         0    3,882
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -44,6 +45,8 @@ passes on T08), and their area is sign-off's cell area. Its record is "T08: the 
 for ports". T09b is T09's routed base on the flow of e5d4791, with a whole
 sign-off run; T09's ECO stage had not ended when it was recorded, and its
 TNS is sign-off's total at SS. Its record is "T09: the top's supply mesh and
-clock gates".
+clock gates". T10b is T10's routed base on the flow of 2339fbe, which took
+T09's stages up to the tree, with a whole sign-off run; its record is "T10:
+the top's repair on its final global route".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -26,6 +26,7 @@ T08b  top        d33aa5b  detailed route  -79.7 (so)   -2,471    -44.0 (so)  0  
 T08   top        74e26ce  GDS, sign-off   -39.5 (so)   -676      -112 (so)   0         5    3,812
 T09b  top        e5d4791  GDS, sign-off   -534.5 (so)  -51,400   -51.8 (so)  0         2    3,782
 T10b  top        2339fbe  GDS, sign-off   -125.2 (so)  -3,000    -24.1 (so)  0         0    3,882
+T10   top        2339fbe  GDS, timing     -1,291 (so)  -177,000  -6.3 (so)   0         4    \-
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -47,6 +48,9 @@ sign-off run; T09's ECO stage had not ended when it was recorded, and its
 TNS is sign-off's total at SS. Its record is "T09: the top's supply mesh and
 clock gates". T10b is T10's routed base on the flow of 2339fbe, which took
 T09's stages up to the tree, with a whole sign-off run; its record is "T10:
-the top's repair on its final global route".
+the top's repair on its final global route". T10 is its ECO stage, timed
+by a partial sign-off run (slack, clocks, electrical, routing); port skew
+passes there, and setup fails on a net that the stage's incremental route
+laid as 590 um.
 
 Each run has a record of its own in this folder, titled by its run name.

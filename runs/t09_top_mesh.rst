@@ -133,7 +133,14 @@ The second stage repaired to setup -22.0 ps and hold +5.0 ps (335 hold
 buffers), rerouted 1,584 nets without overflow, and then stopped in detailed
 routing with DRT-1231. Its message named no pin, so the stage took up every
 wire and began to route the whole top again. It had not ended when this
-record was written.
+record was written, and the session's stop ended it.
+
+A third stage, which read the pin of a DRT-1231 stop from its log, stopped on
+``u_output.g_entry[0].above_valid/SE`` (``net4971``) and then on
+``u_port0.slice_data[103]/SE`` (``net5011``), took up each net's wires and
+routed again in the same session. Its third routing began with 17,012
+violations and stood at about 4,500 after 22 iterations; it was stopped. The
+stage now routes again in a new session after such a stop (record T10).
 
 Our own checks on the routed base
 =================================

@@ -108,3 +108,51 @@ Our own checks on the routed base
   Liberty, above the requirement's 1.6 and 1.8 mW, so nothing is added.
 * Scan paths: each ``scan_in`` reaches only SI pins, and all 3,836 SE pins
   hang on ``scan_en`` (SCAN PATHS PASS).
+
+The ECO stage
+=============
+
+T10's ECO stage (``make top TOP_VARIANT=t10`` on 2339fbe) first took 5 delay buffers out of 4 clock chains, on the flow's
+extracted parasitics: 2 and then 1 above ``u_link0.cfg_stage[2]``, and 1 and
+then 1 above ``u_port2.slice_data[106]``, whose 281 port registers sat from
++30.7 to +72.0 ps of the mean at SS. The step then read the port registers
+from -37.5 to +36.2 ps, with the changed nets left without parasitics. The
+repair that followed inserted 44 buffers for slew and 1,014 hold buffers and
+read setup +5.3 ps and hold +5.0 ps; 2,228 nets were routed again, without
+overflow in the incremental global route.
+
+Detailed routing stopped twice on DRT-1231, each time at a scan enable pin of
+a register that the stage had not touched (``u_output.g_entry[0].above_valid``
+on ``net4971``, the same pin as on T09, and ``u_merge.capture_data[1][43]``
+on ``net4961``). Each stop listed the net, and the level's rule routed again
+in a new session from the repaired, unrouted database. The third session
+began with 6,921 violations (the base's own routing: 10,187), converged, and
+left 4 after 64 iterations in 52 minutes.
+
+``signoff run --only slack,clocks,electrical,routing,parasitics,corners`` on
+the ECO stage's layout (a partial run, so no sign-off):
+
+==========  ===============================================  ==================
+Check       T10 after the ECO stage                          T10 base
+==========  ===============================================  ==================
+clocks      port skew passes: 32.9 ps at SS, 30.0 at TT,     69.3 ps, 273 over;
+            28.0 at FF, none of 900 over; clock-pin slew     68.6 ps on 6 pins
+            68.6 ps at TT on 5 pins
+slack       setup -1,291.1 ps at SS (204 endpoints, -177 ns  -125.2 / -24.1 ps
+            in all); hold -6.3 ps at FF on 1 endpoint
+            (``u_link1.cfg_stage[19]``)
+electrical  148 pins over 0.32 ns at SS, worst 2.678 ns      99 pins, 0.447 ns
+routing     4 M6 shorts at slice 0's edges                   passes
+==========  ===============================================  ==================
+
+* The chain step works: port skew passes at every corner.
+* Hold is nearly met: slice 0's link registers no longer miss.
+* Setup is far worse, and not because of the step. ``place4606`` in the
+  decoder, whose cell the repair swapped to SLVT, drives ``net4605``: 68.7 um
+  on the base, 589.6 um after the stage, with 873 ps on the wire at SS. The
+  repaired, unrouted database already holds 387 guide boxes for that net, so
+  the stage's incremental global route laid the detour, as the base's final
+  global route did on T09. The ECO stage has no repair on its own
+  incremental route yet; the base's global route stage now has one.
+* The ECO layout is not taken as the top's result: the sign-off figures
+  elsewhere are T10's base.

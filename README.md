@@ -4,7 +4,7 @@ Gimbal-FRM is a four-port per-flow TCP rate meter for the congestion-telemetry s
 
 ![The top of run T10's routed base: four slices in a row, the six memories upright along the north edge, the top's cells in the north band, the channels and the south band, under the M8 and M9 supply mesh](runs/pictures/gimbal_frm_t10.png)
 
-The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, and again as run S06 on the view GDS that the top merges). The top `gimbal_frm` goes from synthesis to GDS on the current flow. Its M8 and M9 form a full supply mesh, and its static IR drop meets the top's 2% share (1.73%, run T10's routed base). The repair now runs once more on the final global route, and the whole sign-off run of T10's routed base passes 25 checks, among them gate simulation, both equivalence checks, crossings, the grid, the macros, power, IR, routing, LVS and DRC. Setup (-125.2 ps), hold (-24.1 ps), port skew, clock-pin slew and slew are open. T10's base has not been through the ECO stage; the best timing after an ECO stage is still T08's (setup -39.5 ps, hold -112.3 ps). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
+The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, and again as run S06 on the view GDS that the top merges). The top `gimbal_frm` goes from synthesis to GDS on the current flow. Its M8 and M9 form a full supply mesh, and its static IR drop meets the top's 2% share (1.73%, run T10's routed base). The repair now runs once more on the final global route, and the whole sign-off run of T10's routed base passes 25 checks, among them gate simulation, both equivalence checks, crossings, the grid, the macros, power, IR, routing, LVS and DRC. Setup (-125.2 ps), hold (-24.1 ps), port skew, clock-pin slew and slew are open. T10's ECO stage brought port skew within its limit (32.9 ps) and hold to -6.3 ps, but its incremental global route laid one decoder net as 590 um and setup fell to -1,291 ps, so its layout is not taken (partial sign-off run, record T10). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
 
 ## Targets against measured results
 
@@ -15,7 +15,7 @@ Figures name their run (records in `runs/`) and the commit that the run built. S
 | Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S05) | -39.5 ps at SS in sign-off, in the decoder (T08); -125.2 ps on T10's routed base, in the decoder, before any ECO stage (T09 base: -534.5 ps) |
 | Hold | met at SS and FF | +9.6 ps at FF (S05) | -112.3 ps at FF in sign-off, slice 0's MBIST address into its link, behind a clock branch that the ECO's route lengthened (T08); -24.1 ps on T10's routed base, the same path (T09 base: -51.8 ps) |
 | Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S05) | sign-off `sdc` passes (T08) |
-| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `sdc` passes; port registers 44.2 ps from the mean at SS against 42, 49 of 900 over (T08); -21.6 to +29.2 ps in the flow after the tree and 69.3 ps on the extracted layout of T10's base, whose tree is T09's |
+| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival against 42 (S05) | `sdc` passes; port registers 44.2 ps from the mean at SS against 42, 49 of 900 over (T08); -21.6 to +29.2 ps in the flow after the tree and 69.3 ps on the extracted layout of T10's base, whose tree is T09's; 32.9 ps, none over, after T10's ECO stage took delay buffers out of the clock chains (partial sign-off run, T10) |
 | Throughput | 595 Mpps per port | 595.24 Mpps, slowest port (S05) | same bench |
 | Latency | at most 13 cycles, descriptor to record | 12 cycles (S05) | same bench |
 | Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S05) | 19.1% after the tree, a miss (T09) |

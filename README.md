@@ -8,7 +8,7 @@ The design is **not signed off**. The slice `frm_slice` passes its whole `signof
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; S06 is commit b066b4b on S05's layout; T08 ran the flow of d33aa5b on the RTL of 053915c to its routed database (T08 base), and the ECO stage of 74e26ce on that database; T09 ran the flow of e5d4791 on the same RTL to its routed database (T09 base), without an ECO stage; T10 ran the flow of 2339fbe on the same RTL from T09's tree to its routed database (T10 base). Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 0052269; CI repeats them.
+Figures name their run (records in `runs/`) and the commit that the run built. S05 is commit 7389ceb; S06 is commit b066b4b on S05's layout; T08 ran the flow of d33aa5b on the RTL of 053915c to its routed database (T08 base), and the ECO stage of 74e26ce on that database; T09 ran the flow of e5d4791 on the same RTL to its routed database (T09 base), without an ECO stage; T10 ran the flow of 2339fbe on the same RTL from T09's tree to its routed database (T10 base), and the ECO stage of the same commit on that database (T10). Bench, coverage and mutant figures of the top come from `signoff run --only bench,coverage,mutants` on commit 0052269; CI repeats them.
 
 | Target | Required | Slice `frm_slice` | Top `gimbal_frm` |
 |---|---|---|---|

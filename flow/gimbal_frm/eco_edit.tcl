@@ -10,4 +10,10 @@ utl::info FLW 963 "$moved synchroniser first stages moved on the chains"
 # top's own parasitics; the SDC is read again so that the port budgets count from the new mean.
 source $::env(TOP_FLOW_DIR)/clock_chains.tcl
 clock_chains::run
+
+# CLOCK REPEATERS
+# Long clock nets whose loads see too much slew are split at the middle of their routed path. The step
+# follows the chain step, whose timing it would change, and the SDC is read again after both.
+source $::env(TOP_FLOW_DIR)/clock_repeaters.tcl
+clock_repeaters::run
 source $::env(ECO_SDC_FILE)

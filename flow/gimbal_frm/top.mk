@@ -47,12 +47,13 @@ top-base: top-grt
 # point lists the pin's net and is run again in a new session from the repaired, unrouted top, up to six times.
 TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
-# The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds.
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10
+# The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds. A cell that
+# its repair swaps to another Vt keeps its wires.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl \
-		$(TOP_DIR)/clock_chains.tcl $(TOP_ROOT)/flow/scripts/port_registers.tcl \
+		$(TOP_DIR)/clock_chains.tcl $(TOP_DIR)/clock_repeaters.tcl $(TOP_ROOT)/flow/scripts/port_registers.tcl \
 		$(TOP_ROOT)/flow/scripts/eco_route.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \

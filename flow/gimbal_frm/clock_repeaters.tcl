@@ -15,6 +15,8 @@ namespace eval clock_repeaters {
   # and only with at least this much routed wire, in um, since a shorter net gains little from a split
   variable length_um 150.0
   variable cell BUFx12_ASAP7_75t_L
+  # sign-off's clock-pin limit is 60 ps at TT, which the ECO does not load, so it is held at SS
+  variable register_slew_ps 60.0
 }
 
 # The routed wire of a net as a graph: {nodes edges terms}, with nodes as {x y} keys, edges as a dict from a
@@ -316,4 +318,70 @@ proc clock_repeaters::run {} {
   }
   utl::info FLW 950 "[llength $candidates] clock nets over [format %.0f $slew_ps] ps of load slew with\
     [format %.0f $length_um] um of wire or more; $added repeaters placed"
+}
+
+# MACRO CLOCK PINS
+# A memory clock pin loads its leaf net with 25 fF, as much as about forty register clock pins. On run T10's
+# base the registers over sign-off's clock-pin slew limit (68.6 ps at TT on _34649_/CLK) shared their leaf
+# net with both clock pins of an event memory. Where a register on a clock net that also drives macro clock
+# pins sees more than register_slew_ps, the macro pins move behind a buffer of their own beside them.
+proc clock_repeaters::macro_feeds {} {
+  variable register_slew_ps
+  variable cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set feeds 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set macro_pins {}
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      } elseif {[[$inst getMaster] isSequential]} {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $name
+        }
+      }
+    }
+    if {![llength $macro_pins] || $worst <= $register_slew_ps} {
+      continue
+    }
+    set index [incr feeds]
+    set buffer [odb::dbInst_create $block $master clock_macro_feed_$index]
+    set output [odb::dbNet_create $block clock_macro_feed_net_$index]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    set names {}
+    foreach iterm $macro_pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x [expr {round($x / [llength $macro_pins])}]
+    set y [expr {round($y / [llength $macro_pins])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 939 [format "%s: register clock pins up to %.1f ps (%s); %s behind clock_macro_feed_%d at\
+      %.1f %.1f um" [$net getName] $worst $worst_pin [join $names {, }] $index [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
+  }
+  utl::info FLW 940 "$feeds macro clock feeds placed"
 }

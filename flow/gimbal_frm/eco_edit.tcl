@@ -12,8 +12,10 @@ source $::env(TOP_FLOW_DIR)/clock_chains.tcl
 clock_chains::run
 
 # CLOCK REPEATERS
-# Long clock nets whose loads see too much slew are split at the middle of their routed path. The step
-# follows the chain step, whose timing it would change, and the SDC is read again after both.
+# Long clock nets whose loads see too much slew are split at the middle of their routed path, and macro
+# clock pins that slow a leaf net's registers get a buffer of their own. Both follow the chain step, whose
+# timing they would change, and the SDC is read again after them.
 source $::env(TOP_FLOW_DIR)/clock_repeaters.tcl
 clock_repeaters::run
+clock_repeaters::macro_feeds
 source $::env(ECO_SDC_FILE)

@@ -27,6 +27,9 @@ T08   top        74e26ce  GDS, sign-off   -39.5 (so)   -676      -112 (so)   0  
 T09b  top        e5d4791  GDS, sign-off   -534.5 (so)  -51,400   -51.8 (so)  0         2    3,782
 T10b  top        2339fbe  GDS, sign-off   -125.2 (so)  -3,000    -24.1 (so)  0         0    3,882
 T10   top        2339fbe  GDS, timing     -1,291 (so)  -177,000  -6.3 (so)   0         4    \-
+S07   frm_slice  ba55270  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T11b  top        ba55270  GDS, sign-off   -125.2 (so)  -3,000    -24.1 (so)  0         0    3,882
+T11   top        092e13b  GDS, sign-off   -1,353 (so)  -160,200  -0.9 (so)   0         3    3,968
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -52,5 +55,12 @@ the top's repair on its final global route". T10 is its ECO stage, timed
 by a partial sign-off run (slack, clocks, electrical, routing); port skew
 passes there, and setup fails on a net that the stage's incremental route
 laid as 590 um.
+S07 and T11b are the slice and the top's base rebuilt from an empty build
+folder on ba55270, with whole sign-off runs; both repeat S05 and T10b to the
+figure. T11 is the ECO stage of 092e13b on T11b, with a whole sign-off run,
+in which the clock checks pass and setup fails on a decoder net that the
+stage's incremental route laid as 497 um. Their records are "S07: the slice
+rebuilt from a clean build" and "T11: the top rebuilt, and an ECO that keeps
+Vt swaps".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -127,8 +127,10 @@ routing     3 M3 spacing markers at slice 0's south edge     passes
   (``_25843_``, AND3x2 to AND3x4), so the net was taken up, and the
   incremental global route laid it as 497 um (260 guide boxes). It carries
   97.3 fF, and its slew of 2.5 ns sets the worst path and most of the slew
-  misses. We have not read why the incremental route found no shorter path
-  where the base's routes had one.
+  misses. The base's guides keep it on M1 to M3 inside channel 0-1 (x from
+  84.9 to 90.1 um). The incremental route's reach x = 178.4 and y = 163.0 um,
+  through the north band and down channel 1-2, on M2 to M6. We have not read
+  why it found no room in channel 0-1, where the base's route had some.
 * The macro feed buffer of event memory 0 stands beside the memory's clock
   pins at the die's north edge, where the drop reads 2.48%. Placing it
   nearer its leaf driver was not tried.

@@ -324,7 +324,10 @@ proc clock_repeaters::run {} {
 # A memory clock pin loads its leaf net with 25 fF, as much as about forty register clock pins. On run T10's
 # base the registers over sign-off's clock-pin slew limit (68.6 ps at TT on _34649_/CLK) shared their leaf
 # net with both clock pins of an event memory. Where a register on a clock net that also drives macro clock
-# pins sees more than register_slew_ps, the macro pins move behind a buffer of their own beside them.
+# pins sees more than register_slew_ps, the macro pins move behind a buffer of their own.
+# On run T11's ECO layout the feed of event memory 0 stood beside the memory's clock pins, in the core's top
+# row, and read 2.48% of drop on VSS there (17.4 mV, against 8.1 mV at its leaf driver and about 6 mV along the
+# rest of that row). The buffer therefore stands halfway between the leaf net's driver and the macro pins.
 proc clock_repeaters::macro_feeds {} {
   variable register_slew_ps
   variable cell
@@ -375,8 +378,9 @@ proc clock_repeaters::macro_feeds {} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    set x [expr {round($x / [llength $macro_pins])}]
-    set y [expr {round($y / [llength $macro_pins])}]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set x [expr {round(($x / [llength $macro_pins] + $driver_x) / 2.0)}]
+    set y [expr {round(($y / [llength $macro_pins] + $driver_y) / 2.0)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     utl::info FLW 939 [format "%s: register clock pins up to %.1f ps (%s); %s behind clock_macro_feed_%d at\

@@ -48,16 +48,18 @@ top-base: top-grt
 TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
 # The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds. A cell that
-# its repair swaps to another Vt keeps its wires.
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1
+# its repair swaps to another Vt keeps its wires, and a touched net keeps its base guides where its pins allow.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1 \
+	ECO_KEEP_BASE_GUIDES=1
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl \
 		$(TOP_DIR)/clock_chains.tcl $(TOP_DIR)/clock_repeaters.tcl $(TOP_ROOT)/flow/scripts/port_registers.tcl \
-		$(TOP_ROOT)/flow/scripts/eco_route.tcl
+		$(TOP_ROOT)/flow/scripts/eco_route.tcl $(TOP_ROOT)/constraints/gimbal_frm_eco.sdc \
+		$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
 	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc \
 		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl \
 	|| for attempt in 1 2 3 4 5 6; do \
 		test -f $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt || exit 1; \

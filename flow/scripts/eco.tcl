@@ -90,10 +90,10 @@ proc eco_cell_masters { block } {
   return $masters
 }
 
-# The wires of every net whose pins changed or moved since the signatures in before are taken up, and the
-# count is returned.
+# The wires of every net whose pins changed or moved since the signatures in before are taken up, and their
+# names are returned.
 proc eco_take_up_touched { block before } {
-  set touched 0
+  set touched {}
   dict for {name pins} [eco_net_signatures $block] {
     if { [dict exists $before $name] && [dict get $before $name] == $pins } {
       continue
@@ -102,9 +102,193 @@ proc eco_take_up_touched { block before } {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    incr touched
+    lappend touched $name
   }
   return $touched
+}
+
+# BASE GUIDES
+# On run T11's top the repair resized one load of the decoder net _03377_, whose base route ran 61.9 um on M1
+# to M3 inside channel 0-1. The incremental global route laid it round the north band and through channel 1-2
+# as 497 um (97.3 fF), and setup fell from -125.2 to -1,353 ps. Its pins had stayed inside the base's guides,
+# which detailed routing had already routed once. So the guides of each touched net that stood in the base are
+# recorded before the incremental route ends, and put back after it wherever every pin of the net still lies
+# in one of them, on its own layer or the next, or within 10 um of one for a bridge; a net with a pin farther
+# out keeps the new guides.
+proc eco_record_guides { block names } {
+  set saved {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    if { [llength $guides] } {
+      dict set saved $name $guides
+    }
+  }
+  return $saved
+}
+
+# Each pin of the net as its centre and the routing levels of its shapes, block pins included.
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set levels {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer != "NULL" && [$layer getRoutingLevel] > 0 } {
+          lappend levels [$layer getRoutingLevel]
+        }
+      }
+    }
+    set bbox [$iterm getBBox]
+    lappend pins [list [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }] [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }] \
+      [lsort -unique -integer $levels]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+          [[$box getTechLayer] getRoutingLevel]]
+      }
+    }
+  }
+  return $pins
+}
+
+# The distance from a point to a box, in database units.
+proc eco_point_box_distance { x y x0 y0 x1 y1 } {
+  set dx [expr { max($x0 - $x, 0, $x - $x1) }]
+  set dy [expr { max($y0 - $y, 0, $y - $y1) }]
+  return [expr { hypot($dx, $dy) }]
+}
+
+# Returns the guides with a bridge to each pin that lies outside them by up to bridge_um, or an empty list
+# where a pin lies farther out. A resized cell's pins can stand a gcell beside the base's guides: on T11's top
+# the AND3x4 that replaced _25843_'s AND3x2 put its A pin at (89.19, 57.09) um, one gcell north of them. A hold
+# buffer or a clone that the repair puts on a net stands a few um from it: clone12451 on net4605 stood 2.0 um
+# from the net's base guides, where the incremental route gave the net 702.8 um for 73.0 um. A bridge runs
+# from the pin to the nearest point of the nearest guide, half a gcell wide on each side, on every layer from
+# the one above the pin to that guide's, so that detailed routing can climb from the pin to the guide inside it.
+proc eco_bridge_guides { net guides bridge_um } {
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set gcell 0
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    set side [expr { min($x1 - $x0, $y1 - $y0) }]
+    if { $side > 0 && ($gcell == 0 || $side < $gcell) } {
+      set gcell $side
+    }
+  }
+  set bridged $guides
+  foreach pin [eco_net_pins $net] {
+    lassign $pin x y levels
+    set covered 0
+    set nearest ""
+    set nearest_distance 0
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      set distance [eco_point_box_distance $x $y $x0 $y0 $x1 $y1]
+      if { $distance == 0 } {
+        foreach level $levels {
+          if { abs([$layer getRoutingLevel] - $level) <= 1 } {
+            set covered 1
+          }
+        }
+      }
+      if { $covered } {
+        break
+      }
+      if { $nearest == "" || $distance < $nearest_distance } {
+        set nearest $guide
+        set nearest_distance $distance
+      }
+    }
+    if { $covered } {
+      continue
+    }
+    if { $nearest == "" || $nearest_distance > $bridge_um * $dbu } {
+      return {}
+    }
+    lassign $nearest layer via_layer x0 y0 x1 y1
+    set near_x [expr { min(max($x, $x0), $x1) }]
+    set near_y [expr { min(max($y, $y0), $y1) }]
+    set half [expr { $gcell / 2 }]
+    set pin_level [expr { [lindex [lsort -integer $levels] end] + 1 }]
+    if { $pin_level > $top_level } {
+      set pin_level [expr { $top_level - 1 }]
+    }
+    set guide_level [$layer getRoutingLevel]
+    for { set level [expr { min($pin_level, $guide_level) }] } { $level <= max($pin_level, $guide_level) } \
+      { incr level } {
+      set bridge_layer [$tech findRoutingLayer $level]
+      lappend bridged [list $bridge_layer $bridge_layer [expr { min($x, $near_x) - $half }] \
+        [expr { min($y, $near_y) - $half }] [expr { max($x, $near_x) + $half }] [expr { max($y, $near_y) + $half }] 0 1]
+    }
+  }
+  return $bridged
+}
+
+# The length of a net's guides: the long side of each box on one layer, in um.
+proc eco_guide_length { guides } {
+  set length 0
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if { $layer == $via_layer } {
+      set length [expr { $length + max($x1 - $x0, $y1 - $y0) }]
+    }
+  }
+  return [expr { $length / double([[[ord::get_db] getTech] getDbUnitsPerMicron]) }]
+}
+
+proc eco_restore_guides { block saved bridge_um } {
+  set restored 0
+  set bridges 0
+  set changes {}
+  set kept_new {}
+  dict for {name base} $saved {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set new_length 0
+    set new_guides [eco_record_guides $block [list $name]]
+    if { [dict exists $new_guides $name] } {
+      set new_length [eco_guide_length [dict get $new_guides $name]]
+    }
+    set guides [eco_bridge_guides $net $base $bridge_um]
+    if { ![llength $guides] } {
+      lappend kept_new [list $name [eco_guide_length $base] $new_length]
+      continue
+    }
+    incr bridges [expr { [llength $guides] - [llength $base] }]
+    lappend changes [list $name [eco_guide_length $base] $new_length]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested on_term
+      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $created setIsConnectedToTerm $on_term
+    }
+    incr restored
+  }
+  foreach change [lrange [lsort -real -decreasing -index 2 $changes] 0 4] {
+    lassign $change name base_length new_length
+    utl::info FLW 1067 [format "%s: base guides %.1f um kept, where the incremental route gave %.1f um" \
+      $name $base_length $new_length]
+  }
+  foreach change [lrange [lsort -real -decreasing -index 2 $kept_new] 0 4] {
+    lassign $change name base_length new_length
+    utl::info FLW 1069 [format "%s: a pin lies outside the base guides (%.1f um), so the incremental route's\
+      %.1f um stand" $name $base_length $new_length]
+  }
+  utl::info FLW 1068 "base guides put back on $restored touched nets, with $bridges bridges to moved pins;\
+    [llength $kept_new] with a pin farther out keep the incremental route's guides"
 }
 
 # Ends an incremental global route, keeping what overflow is left for detailed routing, and returns the
@@ -149,11 +333,20 @@ eco_report "repaired"
 eco_legalise $block $kept
 
 # TOUCHED NETS
-utl::info FLW 952 "[eco_take_up_touched $block $before] nets rerouted"
+set touched [eco_take_up_touched $block $before]
+utl::info FLW 952 "[llength $touched] nets rerouted"
+# ECO_KEEP_BASE_GUIDES=1 keeps the base's guides of touched nets (BASE GUIDES above).
+set keep_base_guides [expr { [info exists ::env(ECO_KEEP_BASE_GUIDES)] && $::env(ECO_KEEP_BASE_GUIDES) }]
+if { $keep_base_guides } {
+  set base_guides [eco_record_guides $block $touched]
+}
 # With the level's own adjustments the incremental route of T09's ECO left overflow and stopped the stage
 # (GRT-0232). What is left is counted, and detailed routing resolves it.
 utl::info FLW 955 "[eco_end_incremental_route $::env(REPORTS_DIR)/6_eco_congestion.rpt] gcells over capacity\
   after the incremental route"
+if { $keep_base_guides } {
+  eco_restore_guides $block $base_guides 10.0
+}
 source_env_var_if_exists ECO_ROUTE_LAYERS_TCL
 
 # DETAILED ROUTING

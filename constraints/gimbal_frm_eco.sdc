@@ -1,0 +1,14 @@
+# ECO CONSTRAINTS
+# The ECO stage on the routed top reads the flow's constraints and one margin more.
+source [file join [file dirname [info script]] gimbal_frm_flow.sdc]
+
+# HOLD ACROSS A SLICE'S EDGE
+# The slice's timing views read a slice input's hold up to 25 ps better than flat timing does. On run T11's ECO
+# layout the views gave u_slice2/cfg_params[23] +14.7 ps of hold at FF, and flat timing gave the register
+# behind it, u_slice2/config_q[23], -10.2 ps. Two causes were measured on the slice's fast view:
+# write_timing_model leaves out the slice's derates (the view reads the same 76.7 ps of hold at that pin with
+# and without them), and it takes the clock port's edge as ideal, where the top's tree gives the slice clock
+# pins 40 to 101 ps of transition at FF (40 ps at the port put 7.7 ps more hold on that pin). The ECO's hold
+# repair therefore holds a slice's inputs to 25 ps more than the sign-off uncertainty of 8 ps. On T11's ECO
+# layout 65 inputs, all of slice 2, had less than 30 ps of hold by the views.
+set_clock_uncertainty -hold 33 [get_pins u_slice*/clk]

@@ -114,7 +114,10 @@ proc eco_take_up_touched { block before } {
 # which detailed routing had already routed once. So the guides of each touched net that stood in the base are
 # recorded before the incremental route ends, and put back after it wherever every pin of the net still lies
 # in one of them, on its own layer or the next, or within 10 um of one for a bridge; a net with a pin farther
-# out keeps the new guides.
+# out keeps the new guides. A net that the repair makes has no base guides of its own. On T12, the first run
+# with base guides, the repair's wire12406 took 17 loads of net4172 in channel 0-1, and the incremental route
+# laid its new net as 442.9 um from the south band, where the loads span 24 um; setup was -640 ps at the
+# load u_port0.drop_pending. Such a net takes the base guides of the net that most of its loads stood on.
 proc eco_record_guides { block names } {
   set saved {}
   foreach name $names {
@@ -130,6 +133,45 @@ proc eco_record_guides { block names } {
     }
   }
   return $saved
+}
+
+# Each cell pin's net before the repair, as inst/pin to net name, so that a net that the repair makes can
+# be traced to the base net whose loads it took.
+proc eco_pin_nets { block } {
+  set pin_nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set pin_nets "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
+  }
+  return $pin_nets
+}
+
+# The base net that most of a new net's pins stood on before the repair, among those with saved guides, or an
+# empty string.
+proc eco_parent_net { net pin_nets saved } {
+  set counts {}
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [dict exists $pin_nets $key] } {
+      set parent [dict get $pin_nets $key]
+      if { [dict exists $saved $parent] } {
+        dict incr counts $parent
+      }
+    }
+  }
+  set best ""
+  set best_count 0
+  dict for {parent count} $counts {
+    if { $count > $best_count } {
+      set best $parent
+      set best_count $count
+    }
+  }
+  return $best
 }
 
 # Each pin of the net as its centre and the routing levels of its shapes, block pins included.
@@ -247,15 +289,26 @@ proc eco_guide_length { guides } {
   return [expr { $length / double([[[ord::get_db] getTech] getDbUnitsPerMicron]) }]
 }
 
-proc eco_restore_guides { block saved bridge_um } {
+proc eco_restore_guides { block touched saved pin_nets bridge_um } {
   set restored 0
+  set inherited 0
   set bridges 0
   set changes {}
   set kept_new {}
-  dict for {name base} $saved {
+  foreach name $touched {
     set net [$block findNet $name]
     if { $net == "NULL" } {
       continue
+    }
+    if { [dict exists $saved $name] } {
+      set base [dict get $saved $name]
+      set source $name
+    } else {
+      set source [eco_parent_net $net $pin_nets $saved]
+      if { $source == "" } {
+        continue
+      }
+      set base [dict get $saved $source]
     }
     set new_length 0
     set new_guides [eco_record_guides $block [list $name]]
@@ -264,31 +317,36 @@ proc eco_restore_guides { block saved bridge_um } {
     }
     set guides [eco_bridge_guides $net $base $bridge_um]
     if { ![llength $guides] } {
-      lappend kept_new [list $name [eco_guide_length $base] $new_length]
+      lappend kept_new [list $name [eco_guide_length $base] $new_length $source]
       continue
     }
     incr bridges [expr { [llength $guides] - [llength $base] }]
-    lappend changes [list $name [eco_guide_length $base] $new_length]
+    lappend changes [list $name [eco_guide_length $base] $new_length $source]
     $net clearGuides
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested on_term
       set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
       $created setIsConnectedToTerm $on_term
     }
-    incr restored
+    if { $source == $name } {
+      incr restored
+    } else {
+      incr inherited
+    }
   }
-  foreach change [lrange [lsort -real -decreasing -index 2 $changes] 0 4] {
-    lassign $change name base_length new_length
-    utl::info FLW 1067 [format "%s: base guides %.1f um kept, where the incremental route gave %.1f um" \
-      $name $base_length $new_length]
+  foreach change [lrange [lsort -real -decreasing -index 2 $changes] 0 7] {
+    lassign $change name base_length new_length source
+    utl::info FLW 1067 [format "%s: base guides of %s (%.1f um) kept, where the incremental route gave %.1f um" \
+      $name $source $base_length $new_length]
   }
   foreach change [lrange [lsort -real -decreasing -index 2 $kept_new] 0 4] {
-    lassign $change name base_length new_length
-    utl::info FLW 1069 [format "%s: a pin lies outside the base guides (%.1f um), so the incremental route's\
-      %.1f um stand" $name $base_length $new_length]
+    lassign $change name base_length new_length source
+    utl::info FLW 1069 [format "%s: a pin lies outside the base guides of %s (%.1f um), so the incremental\
+      route's %.1f um stand" $name $source $base_length $new_length]
   }
-  utl::info FLW 1068 "base guides put back on $restored touched nets, with $bridges bridges to moved pins;\
-    [llength $kept_new] with a pin farther out keep the incremental route's guides"
+  utl::info FLW 1068 "base guides put back on $restored touched nets and given to $inherited new nets from the\
+    base net of their loads, with $bridges bridges to moved pins; [llength $kept_new] with a pin farther out keep\
+    the incremental route's guides"
 }
 
 # Ends an incremental global route, keeping what overflow is left for detailed routing, and returns the
@@ -307,6 +365,11 @@ proc eco_end_incremental_route { report_name } {
 
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
+# ECO_KEEP_BASE_GUIDES=1 keeps the base's guides of touched nets (BASE GUIDES above).
+set keep_base_guides [expr { [info exists ::env(ECO_KEEP_BASE_GUIDES)] && $::env(ECO_KEEP_BASE_GUIDES) }]
+if { $keep_base_guides } {
+  set pin_nets [eco_pin_nets $block]
+}
 
 # REPAIR
 # Wires grew in routing after the last repair, so slew is repaired on the
@@ -335,8 +398,6 @@ eco_legalise $block $kept
 # TOUCHED NETS
 set touched [eco_take_up_touched $block $before]
 utl::info FLW 952 "[llength $touched] nets rerouted"
-# ECO_KEEP_BASE_GUIDES=1 keeps the base's guides of touched nets (BASE GUIDES above).
-set keep_base_guides [expr { [info exists ::env(ECO_KEEP_BASE_GUIDES)] && $::env(ECO_KEEP_BASE_GUIDES) }]
 if { $keep_base_guides } {
   set base_guides [eco_record_guides $block $touched]
 }
@@ -345,7 +406,7 @@ if { $keep_base_guides } {
 utl::info FLW 955 "[eco_end_incremental_route $::env(REPORTS_DIR)/6_eco_congestion.rpt] gcells over capacity\
   after the incremental route"
 if { $keep_base_guides } {
-  eco_restore_guides $block $base_guides 10.0
+  eco_restore_guides $block $touched $base_guides $pin_nets 10.0
 }
 source_env_var_if_exists ECO_ROUTE_LAYERS_TCL
 

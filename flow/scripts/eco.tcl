@@ -113,14 +113,11 @@ proc eco_take_up_touched { block before } {
 # as 497 um (97.3 fF), and setup fell from -125.2 to -1,353 ps. Its pins had stayed inside the base's guides,
 # which detailed routing had already routed once. So the guides of each touched net that stood in the base are
 # recorded before the incremental route ends, and put back after it wherever every pin of the net still lies
-# in one of them, on its own layer or the next, or else with a bridge to the nearest one. The incremental
-# route's guides stand only where they are no longer than those: on T13, with a limit of 10 um on bridges,
-# net12434 of the repair's wire12435 kept 441.2 um of them, where its base net's guides had 289.6 um, and
-# set the worst setup path (-239.8 ps at u_output.data[2][54]).
-# A net that the repair makes has no base guides of its own. On T12, the first run with base guides, the
-# repair's wire12406 took 17 loads of net4172 in channel 0-1, and the incremental route laid its new net as
-# 442.9 um from the south band, where the loads span 24 um; setup was -640 ps at the load
-# u_port0.drop_pending. Such a net takes the base guides of the net that most of its loads stood on.
+# in one of them, on its own layer or the next, or within 10 um of one for a bridge; a net with a pin farther
+# out keeps the new guides. A net that the repair makes has no base guides of its own. On T12, the first run
+# with base guides, the repair's wire12406 took 17 loads of net4172 in channel 0-1, and the incremental route
+# laid its new net as 442.9 um from the south band, where the loads span 24 um; setup was -640 ps at the
+# load u_port0.drop_pending. Such a net takes the base guides of the net that most of its loads stood on.
 proc eco_record_guides { block names } {
   set saved {}
   foreach name $names {
@@ -212,15 +209,16 @@ proc eco_point_box_distance { x y x0 y0 x1 y1 } {
   return [expr { hypot($dx, $dy) }]
 }
 
-# Returns the guides with a bridge to each pin that lies outside them. A resized cell's pins can stand a gcell
-# beside the base's guides: on T11's top the AND3x4 that replaced _25843_'s AND3x2 put its A pin at
-# (89.19, 57.09) um, one gcell north of them. A hold buffer or a clone that the repair puts on a net stands a
-# few um from it: clone12451 on net4605 stood 2.0 um from the net's base guides, where the incremental route
-# gave the net 702.8 um for 73.0 um. A bridge runs from the pin to the nearest point of the nearest guide,
-# half a gcell wide on each side, on every layer from the one above the pin to that guide's, so that detailed
-# routing can climb from the pin to the guide inside it.
-proc eco_bridge_guides { net guides } {
+# Returns the guides with a bridge to each pin that lies outside them by up to bridge_um, or an empty list
+# where a pin lies farther out. A resized cell's pins can stand a gcell beside the base's guides: on T11's top
+# the AND3x4 that replaced _25843_'s AND3x2 put its A pin at (89.19, 57.09) um, one gcell north of them. A hold
+# buffer or a clone that the repair puts on a net stands a few um from it: clone12451 on net4605 stood 2.0 um
+# from the net's base guides, where the incremental route gave the net 702.8 um for 73.0 um. A bridge runs
+# from the pin to the nearest point of the nearest guide, half a gcell wide on each side, on every layer from
+# the one above the pin to that guide's, so that detailed routing can climb from the pin to the guide inside it.
+proc eco_bridge_guides { net guides bridge_um } {
   set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
   set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   set gcell 0
   foreach guide $guides {
@@ -257,7 +255,7 @@ proc eco_bridge_guides { net guides } {
     if { $covered } {
       continue
     }
-    if { $nearest == "" } {
+    if { $nearest == "" || $nearest_distance > $bridge_um * $dbu } {
       return {}
     }
     lassign $nearest layer via_layer x0 y0 x1 y1
@@ -272,9 +270,8 @@ proc eco_bridge_guides { net guides } {
     for { set level [expr { min($pin_level, $guide_level) }] } { $level <= max($pin_level, $guide_level) } \
       { incr level } {
       set bridge_layer [$tech findRoutingLayer $level]
-      lappend bridged [list $bridge_layer $bridge_layer \
-        [expr { min($x, $near_x) - $half }] [expr { min($y, $near_y) - $half }] \
-        [expr { max($x, $near_x) + $half }] [expr { max($y, $near_y) + $half }] 0 1]
+      lappend bridged [list $bridge_layer $bridge_layer [expr { min($x, $near_x) - $half }] \
+        [expr { min($y, $near_y) - $half }] [expr { max($x, $near_x) + $half }] [expr { max($y, $near_y) + $half }] 0 1]
     }
   }
   return $bridged
@@ -292,7 +289,7 @@ proc eco_guide_length { guides } {
   return [expr { $length / double([[[ord::get_db] getTech] getDbUnitsPerMicron]) }]
 }
 
-proc eco_restore_guides { block touched saved pin_nets } {
+proc eco_restore_guides { block touched saved pin_nets bridge_um } {
   set restored 0
   set inherited 0
   set bridges 0
@@ -318,8 +315,8 @@ proc eco_restore_guides { block touched saved pin_nets } {
     if { [dict exists $new_guides $name] } {
       set new_length [eco_guide_length [dict get $new_guides $name]]
     }
-    set guides [eco_bridge_guides $net $base]
-    if { ![llength $guides] || ($new_length > 0 && $new_length <= [eco_guide_length $guides]) } {
+    set guides [eco_bridge_guides $net $base $bridge_um]
+    if { ![llength $guides] } {
       lappend kept_new [list $name [eco_guide_length $base] $new_length $source]
       continue
     }
@@ -344,12 +341,12 @@ proc eco_restore_guides { block touched saved pin_nets } {
   }
   foreach change [lrange [lsort -real -decreasing -index 2 $kept_new] 0 4] {
     lassign $change name base_length new_length source
-    utl::info FLW 1069 [format "%s: the incremental route's %.1f um stand, no longer than the base guides of\
-      %s with their bridges (%.1f um without)" $name $new_length $source $base_length]
+    utl::info FLW 1069 [format "%s: a pin lies outside the base guides of %s (%.1f um), so the incremental\
+      route's %.1f um stand" $name $source $base_length $new_length]
   }
   utl::info FLW 1068 "base guides put back on $restored touched nets and given to $inherited new nets from the\
-    base net of their loads, with $bridges bridges to moved pins; [llength $kept_new] keep the incremental\
-    route's guides, which are no longer"
+    base net of their loads, with $bridges bridges to moved pins; [llength $kept_new] with a pin farther out keep\
+    the incremental route's guides"
 }
 
 # Ends an incremental global route, keeping what overflow is left for detailed routing, and returns the
@@ -409,7 +406,7 @@ if { $keep_base_guides } {
 utl::info FLW 955 "[eco_end_incremental_route $::env(REPORTS_DIR)/6_eco_congestion.rpt] gcells over capacity\
   after the incremental route"
 if { $keep_base_guides } {
-  eco_restore_guides $block $touched $base_guides $pin_nets
+  eco_restore_guides $block $touched $base_guides $pin_nets 10.0
 }
 source_env_var_if_exists ECO_ROUTE_LAYERS_TCL
 

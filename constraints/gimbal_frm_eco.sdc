@@ -10,5 +10,6 @@ source [file join [file dirname [info script]] gimbal_frm_flow.sdc]
 # and without them), and it takes the clock port's edge as ideal, where the top's tree gives the slice clock
 # pins 40 to 101 ps of transition at FF (40 ps at the port put 7.7 ps more hold on that pin). The ECO's hold
 # repair therefore holds a slice's inputs to 25 ps more than the sign-off uncertainty of 8 ps. On T11's ECO
-# layout 65 inputs, all of slice 2, had less than 30 ps of hold by the views.
+# layout 65 inputs, all of slice 2, had less than 30 ps of hold by the views. On runs T12 to T14 the repair,
+# on the base's parasitics, still inserted the 1,095 hold buffers that T11's did without this margin.
 set_clock_uncertainty -hold 33 [get_pins u_slice*/clk]

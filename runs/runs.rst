@@ -32,7 +32,7 @@ T11b  top        ba55270  GDS, sign-off   -125.2 (so)  -3,000    -24.1 (so)  0  
 T11   top        092e13b  GDS, sign-off   -1,353 (so)  -160,200  -0.9 (so)   0         3    3,968
 T12   top        3cae174  GDS, sign-off   -645.3 (so)  -19,350   -3.2 (so)   0         1    3,968
 T13   top        66a7ec3  GDS, sign-off   -239.8 (so)  -8,169    -1.8 (so)   0         0    3,968
-T14   top        46dbf66  GDS, timing     -159.4       -9,380    -4.3        0         5    \-
+T14   top        46dbf66  GDS, sign-off   -159.4 (so)  -9,427    -1.3 (so)   0         5    3,968
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -66,9 +66,9 @@ stage's incremental route laid as 497 um. Their records are "S07: the slice
 rebuilt from a clean build" and "T11: the top rebuilt, and an ECO that keeps
 Vt swaps".
 T12, T13 and T14 are ECO stages on T11b that keep the base's guides of the
-nets they route again; T12 and T13 have whole sign-off runs, and T14 gives
-the flow's final report. T13 is the top's current result, and T14's change
-was taken back. Their record is "T12 to T14: the top's ECO on the base's own
+nets they route again, each with a whole sign-off run. T13 is the top's
+current result, and T14's change, which left 5 routing markers, was taken
+back. Their record is "T12 to T14: the top's ECO on the base's own
 guides".
 
 Each run has a record of its own in this folder, titled by its run name.

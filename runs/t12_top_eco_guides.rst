@@ -170,8 +170,26 @@ on only 190 touched nets and gave them to 250 new ones; 1,453 nets kept the
 incremental route's guides. Detailed routing stopped on DRT-1231 on the same
 two nets, and the third session ended its 64 iterations with 5 markers, all
 M3 spacing at slice 0's south edge (``net12759``, ``net12775``, ``net9883``).
-The flow's final report read setup -159.4 ps and hold -4.3 ps (T13: -239.8
-and -1.8 ps).
+The flow's final report read setup -159.4 ps and hold -4.3 ps. The whole
+``signoff run`` on T14 (6 cores) passes 25 checks, IR among them (1.81%),
+and reads:
+
+==========  ==============================================
+Check       T14
+==========  ==============================================
+setup, SS   -159.4 ps, 151 endpoints
+            (``u_decoder.inject_data[89]`` to
+            ``u_decoder.response_data[15]``)
+hold, FF    -1.3 ps, 3 endpoints, at event memory 0's
+            inputs as on T13
+slew, SS    40 pins, worst 0.530 ns at ``clone12450/A``
+routing     5 M3 spacing markers at slice 0's south edge
+==========  ==============================================
+
+T14 is 80 ps better in setup than T13 and 0.5 ps better in hold, and worse
+in routing and slew. Its change was taken back because of the markers: a
+layout with router markers is not a candidate for sign-off, and setup fails
+on both.
 
 The slice
 =========
@@ -189,7 +207,8 @@ On T13, setup (-239.8 ps), hold (-1.8 ps) and slew (32 pins) remain, and
 ``signoff/pending`` lists them. What the next run needs:
 
 * A route for the few nets whose pins stand over 10 um from their base
-  guides. T14's rule for them cost markers and hold elsewhere.
+  guides. T14's rule for them gained 80 ps of setup but moved 1,453 nets
+  back to the incremental route's guides and left 5 markers.
 * Every ECO run here left or nearly left M3 spacing markers at slice 0's
   south edge, on hold buffers' nets in the south band (``net12759``,
   ``net12775``). A keep-out along the slices' south edges was not tried.

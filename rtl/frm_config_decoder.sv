@@ -63,6 +63,8 @@ module frm_config_decoder
   logic is_operation;
   logic is_tenant;
   logic answer;
+  logic [31:0] drop_word;
+  logic read_taken;                                      // drop_word belongs to the held packet
   logic injected;
 
   assign opcode = packet[C_OP_HI:C_OP_LO];
@@ -73,7 +75,7 @@ module frm_config_decoder
   assign is_write = (opcode == OP_REG_WRITE);
   assign is_tenant = (opcode == OP_TENANT_READ) || (opcode == OP_TENANT_CLEAR);
   assign is_operation = (opcode == OP_FLOW_READ) || (opcode == OP_FLOW_WRITE) || (opcode == OP_FLOW_CLEAR) || is_tenant;
-  assign answer = packet_valid && !is_operation && !response_valid;
+  assign answer = packet_valid && read_taken && !is_operation && !response_valid;
   assign injected = |inject_taken;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_inject
@@ -91,6 +93,24 @@ module frm_config_decoder
       packet_valid <= 1'b1;
     end else if (answer || injected) begin
       packet_valid <= 1'b0;
+    end
+  end
+
+  // DROP COUNTER WORD
+  // The four ports' drop counters lie across the die. The word that the packet's address selects is taken
+  // into a register here in the cycle after the packet, and the decoder answers a cycle later, so that the
+  // counters' wires and the read multiplexer lie in different cycles.
+  always_ff @(posedge clk) begin
+    drop_word <= drops[32*address[1:0] +: 32];
+  end
+
+  // Port 0's ready is registered and closed while a packet is held, so the next packet is accepted two
+  // cycles after the answer at the earliest, and read_taken is low again by the cycle it is held.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= packet_valid;
     end
   end
 
@@ -191,7 +211,7 @@ module frm_config_decoder
         written_value = write_value;
       end
       REG_DROPS0, REG_DROPS0 + 8'd1, REG_DROPS0 + 8'd2, REG_DROPS0 + 8'd3: begin
-        read_value = drops[32*address[1:0] +: 32];
+        read_value = drop_word;
         written_value = read_value;
         writable = 1'b0;
       end

@@ -8,7 +8,8 @@
 # gets buffers of its own ahead of its clock pin. The ungated registers serve as the reference because none
 # of them moves.
 set gate_balance_step 12.0
-set gate_balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Hook scripts are sourced inside a procedure, so what the procedures below share is global.
+set ::gate_balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc gate_balance_corner {} {
   return [lindex $::env(CORNERS) 0]

@@ -392,9 +392,12 @@ at or above ``FLOWS`` touches no record, raises no error event and answers
 tenant operation always answers ``STATUS_OK``. Flow operations raise no flow
 event and send no tenant update.
 
-The decoder answers register accesses and illegal opcodes itself. Flow and
-tenant operations are injected into the stream of the port they name, with
-``desc_op`` set:
+The decoder answers register accesses and illegal opcodes itself, two cycles
+after it takes the packet. In the first it takes the drop counter word that
+the packet's address selects into a register of its own, since the four
+ports' counters lie across the die; the answer is formed from the registers
+in the second. Flow and tenant operations are injected into the stream of
+the port they name, with ``desc_op`` set:
 
 * For port 0 the operation takes the place of the packet itself, so it keeps
   its place in port 0's stream.

@@ -3,6 +3,9 @@ $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
 endif
 NUM_CORES = 8
 BUILD = $(CURDIR)/build
+# A kept build folder is judged by content: each committed file whose content the folder's record holds takes
+# back the date recorded with it, so that a new checkout redoes only the stages whose inputs changed.
+CONTENT_DATES := $(shell python3 $(CURDIR)/scripts/content_dates.py)
 
 # FLOW
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets

@@ -289,10 +289,33 @@ proc eco_guide_length { guides } {
   return [expr { $length / double([[[ord::get_db] getTech] getDbUnitsPerMicron]) }]
 }
 
+# The length of bridged guides: the base's, and each bridge's long side once, however many layers it spans.
+proc eco_bridged_length { base bridged } {
+  set length [eco_guide_length $base]
+  set boxes {}
+  foreach guide [lrange $bridged [llength $base] end] {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    dict set boxes [list $x0 $y0 $x1 $y1] 1
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach box [dict keys $boxes] {
+    lassign $box x0 y0 x1 y1
+    set length [expr { $length + max($x1 - $x0, $y1 - $y0) / double($dbu) }]
+  }
+  return $length
+}
+
+# A net with a pin farther out than bridge_um takes a longer bridge where its bridged guides come out shorter
+# than the incremental route's. On T13's top the repair's wire12435 drove net12434, whose pins lay over 10 um
+# from the 289.6 um of guides of its loads' base net net4913. The incremental route's 441.2 um stood, the net
+# routed as 353.7 um, and setup missed by 239.8 ps through it. T14 lifted the limit for every net and kept
+# the incremental guides wherever they were no longer. That left 1,453 nets on the incremental route's guides,
+# and 5 M3 markers, so here the limit is lifted only for the nets that it leaves out.
 proc eco_restore_guides { block touched saved pin_nets bridge_um } {
   set restored 0
   set inherited 0
   set bridges 0
+  set long_bridged {}
   set changes {}
   set kept_new {}
   foreach name $touched {
@@ -317,8 +340,13 @@ proc eco_restore_guides { block touched saved pin_nets bridge_um } {
     }
     set guides [eco_bridge_guides $net $base $bridge_um]
     if { ![llength $guides] } {
-      lappend kept_new [list $name [eco_guide_length $base] $new_length $source]
-      continue
+      set guides [eco_bridge_guides $net $base 1e9]
+      set bridged_length [eco_bridged_length $base $guides]
+      if { $new_length > 0 && $bridged_length >= $new_length } {
+        lappend kept_new [list $name [eco_guide_length $base] $new_length $source]
+        continue
+      }
+      lappend long_bridged [list $name $bridged_length $new_length $source]
     }
     incr bridges [expr { [llength $guides] - [llength $base] }]
     lappend changes [list $name [eco_guide_length $base] $new_length $source]
@@ -344,9 +372,15 @@ proc eco_restore_guides { block touched saved pin_nets bridge_um } {
     utl::info FLW 1069 [format "%s: a pin lies outside the base guides of %s (%.1f um), so the incremental\
       route's %.1f um stand" $name $source $base_length $new_length]
   }
+  foreach change $long_bridged {
+    lassign $change name bridged_length new_length source
+    utl::info FLW 1070 [format "%s: a pin lies over the bridge limit from the base guides of %s, which take a\
+      longer bridge (%.1f um in all), where the incremental route gave %.1f um" $name $source $bridged_length \
+      $new_length]
+  }
   utl::info FLW 1068 "base guides put back on $restored touched nets and given to $inherited new nets from the\
-    base net of their loads, with $bridges bridges to moved pins; [llength $kept_new] with a pin farther out keep\
-    the incremental route's guides"
+    base net of their loads, with $bridges bridges to moved pins; [llength $long_bridged] nets took a bridge over\
+    the limit, and [llength $kept_new] with a pin farther out keep the incremental route's guides"
 }
 
 # Ends an incremental global route, keeping what overflow is left for detailed routing, and returns the

@@ -49,36 +49,56 @@ TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
 # The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds. A cell that
 # its repair swaps to another Vt keeps its wires, and a touched net keeps its base guides where its pins allow.
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1 \
-	ECO_KEEP_BASE_GUIDES=1
+TOP_ECO_SETTINGS = SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1 ECO_KEEP_BASE_GUIDES=1
+TOP_ECO_SCRIPTS = $(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_ROOT)/flow/scripts/eco_route.tcl \
+	$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc $(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-		$(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl \
-		$(TOP_DIR)/clock_chains.tcl $(TOP_DIR)/clock_repeaters.tcl $(TOP_ROOT)/flow/scripts/port_registers.tcl \
-		$(TOP_ROOT)/flow/scripts/eco_route.tcl $(TOP_ROOT)/constraints/gimbal_frm_eco.sdc \
-		$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
-	rm -rf $(TOP_ECO_RESULTS)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(TOP_RESULTS) ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc \
-		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl \
+# One ECO round: $(1) its flow variant, $(2) the routed results it starts from, $(3) further settings.
+define top_eco_round
+	rm -rf $(TOP_WORK)/results/asap7/gimbal_frm/$(1)
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(2) ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl $(3) \
 	|| for attempt in 1 2 3 4 5 6; do \
-		test -f $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt || exit 1; \
-		listed=$$(wc -l < $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt); \
-		$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route$$attempt \
-			ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl && break; \
-		test $$attempt -lt 6 -a $$(wc -l < $(TOP_ECO_RESULTS)/6_eco_retry_nets.txt) -gt $$listed || exit 1; \
+		retry=$(TOP_WORK)/results/asap7/gimbal_frm/$(1)/6_eco_retry_nets.txt; \
+		test -f $$retry || exit 1; \
+		listed=$$(wc -l < $$retry); \
+		$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route$$attempt ECO_ROUTE_LAYERS_TCL=$(TOP_DIR)/detail_layers.tcl && break; \
+		test $$attempt -lt 6 -a $$(wc -l < $$retry) -gt $$listed || exit 1; \
 	done
-	$(TOP_ECO_ORFS) do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_SETTINGS) do-6_report do-gds
+	cp $(TOP_WORK)/results/asap7/gimbal_frm/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/gimbal_frm/$(1)/6_final.sdc
+endef
+
+# The first round makes the level's own edits (scan chains, clock steps) ahead of its repair.
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS) \
+		$(TOP_DIR)/eco_edit.tcl $(TOP_DIR)/sync_stages.tcl $(TOP_DIR)/clock_chains.tcl $(TOP_DIR)/clock_repeaters.tcl \
+		$(TOP_ROOT)/flow/scripts/port_registers.tcl
+	$(call top_eco_round,$(TOP_VARIANT)_eco,$(TOP_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc \
+		ECO_EDIT_TCL=$(TOP_DIR)/eco_edit.tcl)
+
+# SECOND ECO ROUND
+# The first round repairs on the base's parasitics, and the nets it routes again have none until it has
+# routed them. On run T15 it left setup -2.0 ps at SS on 3 endpoints and 1 pin over the slew limit, with hold
+# met at every corner. The second round repairs slew and setup on the first round's routed, extracted top,
+# without the level's own edits, which the first made, and takes the first round's chain order. It reads the
+# flow's SDC and leaves hold alone: run T16, a second round with the ECO's hold margins, inserted 357 hold
+# buffers, routed 729 nets again and read setup -15.7 ps on 16 endpoints.
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco2
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,$(TOP_VARIANT)_eco2,$(TOP_ECO_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_REPAIR_HOLD=0)
+	cp $(TOP_ECO_RESULTS)/scan_chains.txt $(TOP_ECO2_RESULTS)/scan_chains.txt
 
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO_RESULTS)
+TOP_FINAL = $(TOP_ECO2_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -99,5 +119,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO2_RESULTS)
 endif

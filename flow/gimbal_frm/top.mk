@@ -91,14 +91,26 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_SCRIPT
 		ECO_REPAIR_HOLD=0)
 	cp $(TOP_ECO_RESULTS)/scan_chains.txt $(TOP_ECO2_RESULTS)/scan_chains.txt
 
+# THIRD ECO ROUND
+# The second round's repair times the nets it makes with wire load models, since they have no parasitics
+# before they are routed. On run T17 it drove two nets of about 85 um (to u_link0.cfg_stage[2] and
+# u_link3.mbist_fail[0]) from BUFx2 wire buffers, and these read 0.369 and 0.325 ns of slew at SS once
+# routed, against 0.32. The third round mends slew alone on the second round's extracted parasitics.
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco3
+
+$(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,$(TOP_VARIANT)_eco3,$(TOP_ECO2_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
+	cp $(TOP_ECO2_RESULTS)/scan_chains.txt $(TOP_ECO3_RESULTS)/scan_chains.txt
+
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO2_RESULTS)
+TOP_FINAL = $(TOP_ECO3_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO3_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -119,5 +131,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO2_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO3_RESULTS)
 endif

@@ -423,7 +423,10 @@ source_env_var_if_exists ECO_EDIT_TCL
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 # On T09's routed top the setup repair sat at -13.0 ps from its 300th to its 925th move, for 90 minutes.
-repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+# ECO_REPAIR_SETUP=0 leaves setup alone, for a last round that mends slew only.
+if { ![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP) } {
+  repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+}
 # ECO_REPAIR_HOLD=0 leaves hold alone, for a last round whose hold already passes on extracted parasitics.
 if { ![info exists ::env(ECO_REPAIR_HOLD)] || $::env(ECO_REPAIR_HOLD) } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

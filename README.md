@@ -60,4 +60,4 @@ It checks that the committed bench vectors are what the model writes, runs `sign
 
 Our own checks cover what `signoff` leaves to the project, and each is seen to fail on a bad input: `make floorplan-slice` and `floorplan-top` (utilization by the specification's definitions, channels, SLVT, hold buffers, pin sides, macro orientation, routing layers, chain lengths and lockup latches), `make scan-flush-slice` and `scan-flush-top` (shift through every chain), `make scan-paths` and `scan-paths-top` (every scan_in reaches only SI pins and every SE pin hangs on scan_en, the proof behind the functional modes' false paths on SI pins), `make xcheck` (four-state simulation in Icarus, no control output unknown after reset), `make flat-timing` and `clock-levels` (both levels timed flat, clock insertion by level), `make macro-power` (each macro against the requirement's figure) and `make power-peak` (each level's power workload against the higher of its two runs). No item of `signoff` itself is listed as a fault of the tool.
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A build folder kept from an earlier checkout is judged by content: each time the Makefile is read, `scripts/content_dates.py` gives each committed file whose content the folder's record holds the date recorded with it, so that only the stages behind a changed file are redone.

@@ -33,6 +33,10 @@ T11   top        092e13b  GDS, sign-off   -1,353 (so)  -160,200  -0.9 (so)   0  
 T12   top        3cae174  GDS, sign-off   -645.3 (so)  -19,350   -3.2 (so)   0         1    3,968
 T13   top        66a7ec3  GDS, sign-off   -239.8 (so)  -8,169    -1.8 (so)   0         0    3,968
 T14   top        46dbf66  GDS, sign-off   -159.4 (so)  -9,427    -1.3 (so)   0         5    3,968
+T15b  top        1cea7ad  GDS, sign-off   -32.6 (so)   \-        -12.6 (so)  0         0    3,680
+T15   top        07e91b6  GDS, sign-off   -2.0 (so)    \-        +1.2 (so)   0         0    3,742
+T17   top        79a8c78  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0         0    3,743
+T18   top        39899ce  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0         0    3,743
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of

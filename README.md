@@ -4,7 +4,7 @@ Gimbal-FRM is a four-port per-flow TCP rate meter for the congestion-telemetry s
 
 ![The top after run T13's ECO stage: four slices in a row, the six memories upright along the north edge, the top's cells in the north band, the channels and the south band, under the M8 and M9 supply mesh](runs/pictures/gimbal_frm_t13.png)
 
-The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, again as run S06 on the view GDS that the top merges, and again as run S07, rebuilt from an empty build folder on commit ba55270 with the same figures). The top `gimbal_frm` goes from synthesis to GDS on the current flow, and run T11 rebuilt it from an empty build folder. Its routed base repeats T10's to the figure: the whole sign-off run passes 26 checks, among them gate simulation, both equivalence checks, crossings, the grid, the macros, power, IR (1.73%), routing, LVS and DRC, and leaves setup (-125.2 ps), hold (-24.1 ps), port skew, clock-pin slew and slew open. The ECO stage that `make top` runs on it keeps the wires of cells that its repair swaps to another Vt, splits long clock nets, gives memory clock pins that slow a leaf net's registers a buffer of their own, and gives the nets it routes again the base's own guides, bridged to pins that moved, where T11's incremental global route had laid some of them ten times longer. On run T13's ECO layout the whole sign-off run passes 25 checks, among them clocks, routing (no marker), IR (1.81%), DRC and LVS. Setup misses by 239.8 ps on a net that kept the incremental route's guides, hold by 1.8 ps at an event memory's input, and slew on 32 signal pins (record "T12 to T14"). The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
+The design is **not signed off**. The slice `frm_slice` passes its whole `signoff` run (SIGNOFF PASS, run S05 on commit 7389ceb, again as run S06 on the view GDS that the top merges, and again as run S07, rebuilt from an empty build folder on commit ba55270 with the same figures). The top `gimbal_frm` goes from synthesis to GDS on the current flow, and run T11 rebuilt it from an empty build folder. Its routed base repeats T10's to the figure: the whole sign-off run passes 26 checks, among them gate simulation, both equivalence checks, crossings, the grid, the macros, power, IR (1.73%), routing, LVS and DRC, and leaves setup (-125.2 ps), hold (-24.1 ps), port skew, clock-pin slew and slew open. The ECO stage that `make top` runs on it keeps the wires of cells that its repair swaps to another Vt, splits long clock nets, gives memory clock pins that slow a leaf net's registers a buffer of their own, and gives the nets it routes again the base's own guides, bridged to pins that moved, where T11's incremental global route had laid some of them ten times longer. On run T13's ECO layout the whole sign-off run passes 25 checks, among them clocks, routing (no marker), IR (1.81%), DRC and LVS. Setup misses by 239.8 ps on a net that kept the incremental route's guides, hold by 1.8 ps at an event memory's input, and slew on 32 signal pins (record "T12 to T14"). Since then the decoder takes its drop counter word into a register a cycle before it answers (98dfc7b), and the top was built again on it (T15), with up to three ECO rounds: on run T18's layout the whole sign-off run passes 27 checks, setup (+3.1 ps at SS) and hold (+1.2 ps at FF) among them, and leaves slew open on 2 pins (record "T15 to T18"); the figures in the table below from T13 and earlier are superseded where that record gives newer ones. **RTL freeze: commit 98dfc7b.** After it, an RTL change needs a reason from a report, a review or a failing test. The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
 
 ## Targets against measured results
 

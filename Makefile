@@ -152,4 +152,5 @@ signoff-top:
 
 scan-flush-final:
 	$(MAKE) scan-flush-slice SLICE_STITCHED=$(SLICE_RESULTS)/6_final.odb
-	$(MAKE) scan-flush-top TOP_STITCHED=$(TOP_RESULTS)/6_final.odb SLICE_STITCHED=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) scan-flush-top TOP_STITCHED=$(TOP_RESULTS)/6_final.odb TOP_CHAIN_ORDER=$(TOP_RESULTS)/scan_chains.txt \
+		SLICE_STITCHED=$(SLICE_RESULTS)/6_final.odb

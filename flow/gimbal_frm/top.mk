@@ -103,14 +103,26 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 		ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
 	cp $(TOP_ECO2_RESULTS)/scan_chains.txt $(TOP_ECO3_RESULTS)/scan_chains.txt
 
+# FOURTH ECO ROUND
+# The repair times every net of a routed level by wire load models (EST-0027), so on run T18 the third round
+# left u_link0.cfg_stage[2]/D at 0.369 ns and u_link3.mbist_fail[0]/D at 0.330 ns of slew at SS, each behind a
+# BUFx2 on a long routed net. The fourth round sizes those drivers on the third round's extracted parasitics
+# (slew_drivers.tcl) and repairs nothing else.
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco4
+
+$(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slew_drivers.tcl
+	$(call top_eco_round,$(TOP_VARIANT)_eco4,$(TOP_ECO3_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_EDIT_TCL=$(TOP_DIR)/slew_drivers.tcl ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
+	cp $(TOP_ECO3_RESULTS)/scan_chains.txt $(TOP_ECO4_RESULTS)/scan_chains.txt
+
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO3_RESULTS)
+TOP_FINAL = $(TOP_ECO4_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO3_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO4_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -131,5 +143,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO3_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO4_RESULTS)
 endif

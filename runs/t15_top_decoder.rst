@@ -1,11 +1,11 @@
-=========================================================
-T15 to T18: the decoder's read in two cycles, and ECO rounds
-=========================================================
+=======================================================================
+T15 to T19: the decoder's read in two cycles, and ECO rounds to sign-off
+=======================================================================
 
 T15 ran ``make top-base TOP_VARIANT=t15`` on commit 1cea7ad (the RTL of
 98dfc7b), 8 flow threads, on S07's slice views, and then the ECO stage of
-07e91b6 with ``make top TOP_VARIANT=t15``. T16, T17 and T18 are
-second and third ECO rounds on T15's ECO layout (below). The slice's layout is S07's; S08 is its
+07e91b6 with ``make top TOP_VARIANT=t15``. T16, T17, T18 and T19 are
+second, third and fourth ECO rounds on T15's ECO layout (below). The slice's layout is S07's; S08 is its
 whole sign-off run again, since the slice's bench reads the top's RTL.
 
 What changed
@@ -159,28 +159,116 @@ T18 (39899ce) repairs slew alone on T17's extracted parasitics
 marker. The whole ``signoff run`` on T18 (10 cores) passes 27 checks, as on
 T17, with setup +3.1 ps at SS and hold +1.2 ps at FF, IR 1.94% (VSS) and
 1.53% (VDD), and leaves the same two slew pins open (0.369 and 0.330 ns):
-the repair did not change the net to ``u_link0.cfg_stage[2]``. T18 is the
-top's current result; ``slack`` fails only on its pending row, which is
-removed with this record.
+the repair did not change the net to ``u_link0.cfg_stage[2]``.
 
-Not run on T17 and T18: flat timing, clock levels, scan flush, scan paths,
-macro power, power peak and the layout picture (the picture in the README
-is T13's). During T17's checks the slice's ECO stage ran again (its script
-had changed) and stopped once, because the script was edited while it ran;
-it was run again to its end.
+During T17's checks the slice's ECO stage ran again (its script had changed)
+and stopped once, because the script was edited while it ran; it was run
+again to its end. Its layout, written out as DEF, equals the one that S08
+signed off, apart from the escaping of hierarchical names.
+
+Fourth round and sign-off (T19)
+===============================
+
+The repair in each round reports EST-0027 and times every net by wire load
+models, because a routed level has no estimated parasitics. It does not see
+a long routed net as heavy, so the third round's slew repair left both pins
+as they were:
+
+::
+
+  u_link0.cfg_stage[2]$_DFF_P_/D        320.00  368.93  -48.93 (VIOLATED)
+  u_link3.mbist_fail[0]$_DFF_P_/D       320.00  329.57   -9.57 (VIOLATED)
+
+Each sits behind a BUFx2 wire buffer on a routed net of 43.2 fF and 31.9 fF
+of wire, with over 100 ps of hold slack and 300 ps of setup slack. The
+fourth round (b8386c5) runs ``slew_drivers.tcl`` as its own edit, ahead of
+its repair, on T18's extracted parasitics. It swaps the driver of each pin
+over the limit for the smallest larger buffer of the same Vt whose slew at
+that pin is within the flow's 10% margin, timed on the routed wire:
+
+::
+
+  [INFO FLW-1075] u_link0.cfg_stage[2]$_DFF_P_/D: wire11039 from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L, slew 368.9 ps to 267.6 ps (limit 320.0 ps)
+  [INFO FLW-1075] u_link3.mbist_fail[0]$_DFF_P_/D: wire11045 from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L, slew 329.6 ps to 285.6 ps (limit 320.0 ps)
+
+The round's repair then inserted 2 buffers in 4 nets on wire load models.
+8 nets were routed again, and detailed routing ended with no marker; the
+round took 21 minutes. Run on T18's report with its header patterns taken
+out, the step stopped at FLW-1071 on the first line it did not know.
+
+The whole ``signoff run --record`` on T19 (8 cores, 19 minutes) ends
+**SIGNOFF PASS** with 29 checks passing, and its figures are the top's rows
+in ``runs/signoff.csv``:
+
+==============  ==============================================================
+Check           T19
+==============  ==============================================================
+slack           setup +3.1 ps at SS in ``func`` and ``bist`` (``rec_ready`` to
+                ``u_output.data[2][11]``), hold +1.2 ps at FF
+                (``u_merge.capture_data[2][41]`` to event memory 1's
+                ``wdata_in[41]``); ``shift`` and ``capture`` +405.8 ps setup
+electrical      worst slew 0.313 ns at SS (``_20776_/Y``), capacitance 10.1 fF
+                against 23.0
+clocks          port registers 23.1 ps from the mean at SS (42), 0 of 900
+                over; clock-pin slew 34.8 ps at TT (60)
+ir              1.94% on VSS at ``clock_macro_feed_2``, 1.53% on VDD
+power           114.8 mW on the traffic run at TT
+routing, drc,   pass; 0 of 28,995 signal nets open, no shorts, no net above
+lvs             M7
+==============  ==============================================================
+
+Our own checks on T19
+=====================
+
+* Flat timing (``make flat-timing``), in ps, with x across a slice's edge
+  and v by the views. Flat hold at FF is worst across a slice's edge,
+  +1.0 ps, 0.2 ps under the views' figure.
+
+  ========  ======  ======  =====  =======  ======  ======  ======
+  Mode      Corner  Setup   Hold   x setup  x hold  v setup v hold
+  ========  ======  ======  =====  =======  ======  ======  ======
+  func      slow    +7.1    +9.7   +44.8    +41.9   +3.1    +16.9
+  shift     slow    +405.8  +16.5  +4416.0  +44.3   +405.8  +11.6
+  capture   slow    +405.8  +4.2   +4352.8  +41.9   +405.8  +11.6
+  func      fast    +109.1  +1.0   +327.1   +1.0    +113.5  +1.2
+  shift     fast    +607.6  +1.0   +4665.8  +1.0    +607.6  +1.2
+  capture   fast    +607.6  +1.0   +4619.1  +1.0    +607.6  +1.2
+  ========  ======  ======  =====  =======  ======  ======  ======
+
+  ``bist`` reads as ``func``.
+* Clock levels (``make clock-levels``), arrival at clock pins at SS: the
+  top's flops 569.1 to 691.7 ps (mean 614.3), its memories 620.7 to
+  708.7 ps, and the slices' flops 564.5 to 656.2 ps, each slice within
+  42.2 ps. Across a slice's edge, capture less launch runs from -67.8 ps
+  (slice 2 to the top) to +108.6 ps (slice 0 to the top).
+* Scan flush on the final databases (``make scan-flush-final``): 10 of 10
+  slice chains and 40 of 40 top chains shift as ordered, 13,857 scan flops
+  on the chains. ``make scan-paths-top``: 40 scan inputs reach SI pins only,
+  and 3,869 SE pins hang on ``scan_en``.
+* Macro power (``make macro-power``): 6.53 mW per event memory and 3.35 mW
+  per tenant memory from Liberty, over the required 1.6 and 1.8 mW, so
+  nothing is added. ``make power-peak-top``: traffic 114.8 mW over 2,524.8
+  ns against MBIST 113.7 mW, and the configured workload is the traffic run.
+* Floorplan (``make floorplan-top`` on T15's placement, on its tree and on
+  T19's routed database): the top's own utilization reads 16.8%, 18.8% and
+  20.1% against 50%; SLVT 9.5% of cells on T19 (25%); channels 9.02, 9.02
+  and 8.97 um; 40 chains of 345 to 347 cells with no clock-tree change
+  without a lockup latch. Hold buffers hold 6.7% of the top's cell area
+  after the tree (3,230) and 9.0% on the routed base (4,535), and **10.4%**
+  after the first ECO round (5,336), against under 10%: a miss on T19.
 
 Failing checks by class
 =======================
 
-==========  ====  ====  ====  ====
-Class       T15b  T15   T17   T18
-==========  ====  ====  ====  ====
-slack       14    2     0     0
-clocks      4     0     0     0
-electrical  4     4     4     4
-levels      1     0     0     0
-record      1     1     1     1
-==========  ====  ====  ====  ====
+==========  ====  ====  ====  ====  ====
+Class       T15b  T15   T17   T18   T19
+==========  ====  ====  ====  ====  ====
+slack       14    2     0     0     0
+clocks      4     0     0     0     0
+electrical  4     4     4     4     0
+levels      1     0     0     0     0
+record      1     1     1     1     0
+==========  ====  ====  ====  ====  ====
 
 Counts are sign-off's failing items (modes and corners), pending rows
 aside.

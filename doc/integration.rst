@@ -101,7 +101,8 @@ section says why).
   left beside the slices and memories at 50% utilization.
 
 With the slice of run S05 (79.974 x 120.150 um) the top of run T06 comes out
-as below. The figures move with the slice's height.
+as below, and the signed-off top of run T19 keeps this floorplan. The figures
+move with the slice's height.
 
 =================================================  ==========================
 Quantity, run T06                                  Value
@@ -319,6 +320,9 @@ Requirements on the environment
 Status
 ======
 
-Neither level is signed off yet. The figures in this note marked with a run
-come from that run's record, and the measured figures and the sign-off state of every check are kept
-in the targets table of the README.
+Both levels pass their whole sign-off runs: the slice on run S08 and the top
+on run T19. The top's own utilization (20.1% routed against 50%) and its hold
+buffers (10.4% of its cell area against under 10%) miss their targets and are
+listed as open. The figures in this note marked with a run come from that
+run's record, and the measured figures of every target are kept in the
+targets table of the README.

@@ -115,14 +115,25 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 		ECO_EDIT_TCL=$(TOP_DIR)/slew_drivers.tcl ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
 	cp $(TOP_ECO3_RESULTS)/scan_chains.txt $(TOP_ECO4_RESULTS)/scan_chains.txt
 
+# FIFTH ECO ROUND
+# On run T19's routed top the hold buffers held 10.4% of the top's cell area against the 10% target, most of
+# them with hold slack to spare on the extracted parasitics. The fifth round takes up to 900 of them out, none
+# on a port's path (hold_recovery.tcl), and repairs nothing else.
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco5
+
+$(TOP_ECO5_RESULTS)/6_final.gds: $(TOP_ECO4_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/hold_recovery.tcl
+	$(call top_eco_round,$(TOP_VARIANT)_eco5,$(TOP_ECO4_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_EDIT_TCL=$(TOP_DIR)/hold_recovery.tcl ECO_HOLD_RECOVERY_COUNT=900 ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
+	cp $(TOP_ECO4_RESULTS)/scan_chains.txt $(TOP_ECO5_RESULTS)/scan_chains.txt
+
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO4_RESULTS)
+TOP_FINAL = $(TOP_ECO5_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO4_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO5_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -143,5 +154,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO4_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO5_RESULTS)
 endif

@@ -101,7 +101,7 @@ section says why).
   left beside the slices and memories at 50% utilization.
 
 With the slice of run S05 (79.974 x 120.150 um) the top of run T06 comes out
-as below, and the signed-off top of run T19 keeps this floorplan. The figures
+as below, and the signed-off top of run T22 keeps this floorplan. The figures
 move with the slice's height.
 
 =================================================  ==========================
@@ -321,8 +321,7 @@ Status
 ======
 
 Both levels pass their whole sign-off runs: the slice on run S08 and the top
-on run T19. The top's own utilization (20.1% routed against 50%) and its hold
-buffers (10.4% of its cell area against under 10%) miss their targets and are
-listed as open. The figures in this note marked with a run come from that
+on run T22. The top's own utilization (19.9% routed against 50%) misses its
+target and is listed as open. The figures in this note marked with a run come from that
 run's record, and the measured figures of every target are kept in the
 targets table of the README.

@@ -648,7 +648,8 @@ top's own utilization                             19.1%
 ================================================  ==================
 
 The 50% target is not met, and cannot be with the slices in a row at 2:1
-(review finding R11). The upright memories make it worse, since the north
+(review finding R11). On the signed-off top of run T22 it reads 16.8% at
+placement, 18.8% after the tree and 19.9% routed. The upright memories make it worse, since the north
 band is sized by a 42 um memory and not by the logic. Moving the tenant
 memories into strips at the west and east ends would give part of it back,
 and is the next change to try. We do not pad the logic or change the outline

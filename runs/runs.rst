@@ -39,6 +39,9 @@ T17   top        79a8c78  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0  
 T18   top        39899ce  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0         0    3,743
 S08   frm_slice  07e91b6  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
 T19   top        b8386c5  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0         0    3,743
+T20   top        b8386c5  GDS, sign-off   +2.5 (so)    0         -2.0 (so)   0         0    3,678
+T21   top        b8386c5  GDS, timing     +2.6 (so)    0         -0.4 (so)   0         0    \-
+T22   top        de73964  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -78,9 +81,12 @@ back. Their record is "T12 to T14: the top's ECO on the base's own
 guides".
 T15b is the top's routed base on the decoder RTL of 98dfc7b, and T15 its
 first ECO round; T17, T18 and T19 are its second, third and fourth rounds,
-each with a whole sign-off run. T19 is the top's current result and ends
-SIGNOFF PASS. S08 is the slice's whole sign-off run again on S07's layout,
-since the slice's bench reads the top's RTL. Their record is "T15 to T19:
-the decoder's read in two cycles, and ECO rounds to sign-off".
+each with a whole sign-off run, and T19 ends SIGNOFF PASS. T20, T21 and T22
+are fifth rounds on T19 that take spare hold buffers out; T20 and T21 ran
+earlier forms of that step on b8386c5, which their record describes, and
+T21's sign-off run was stopped after IR. T22 is the top's current result and
+ends SIGNOFF PASS. S08 is the slice's whole sign-off run again on S07's
+layout, since the slice's bench reads the top's RTL. Their record is "T15 to
+T22: the decoder's read in two cycles, and ECO rounds to sign-off".
 
 Each run has a record of its own in this folder, titled by its run name.

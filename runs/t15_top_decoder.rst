@@ -1,11 +1,11 @@
 =======================================================================
-T15 to T19: the decoder's read in two cycles, and ECO rounds to sign-off
+T15 to T22: the decoder's read in two cycles, and ECO rounds to sign-off
 =======================================================================
 
 T15 ran ``make top-base TOP_VARIANT=t15`` on commit 1cea7ad (the RTL of
 98dfc7b), 8 flow threads, on S07's slice views, and then the ECO stage of
-07e91b6 with ``make top TOP_VARIANT=t15``. T16, T17, T18 and T19 are
-second, third and fourth ECO rounds on T15's ECO layout (below). The slice's layout is S07's; S08 is its
+07e91b6 with ``make top TOP_VARIANT=t15``. T16 to T22 are later ECO rounds
+on T15's ECO layout (below), and T22 is the top's current result. The slice's layout is S07's; S08 is its
 whole sign-off run again, since the slice's bench reads the top's RTL.
 
 What changed
@@ -197,8 +197,7 @@ round took 21 minutes. Run on T18's report with its header patterns taken
 out, the step stopped at FLW-1071 on the first line it did not know.
 
 The whole ``signoff run --record`` on T19 (8 cores, 19 minutes) ends
-**SIGNOFF PASS** with 29 checks passing, and its figures are the top's rows
-in ``runs/signoff.csv``:
+**SIGNOFF PASS** with 29 checks passing:
 
 ==============  ==============================================================
 Check           T19
@@ -257,18 +256,102 @@ Our own checks on T19
   after the tree (3,230) and 9.0% on the routed base (4,535), and **10.4%**
   after the first ECO round (5,336), against under 10%: a miss on T19.
 
+Hold buffer recovery (T20 to T22)
+=================================
+
+The tree stage left 3,230 hold buffers, the routed base 4,535, and the first
+ECO round added 801 with the ECO SDC's margins. Timed on T19's extracted
+parasitics, 3,052 of them carry over 10 ps of hold slack beyond their own
+delay. A fifth ECO round runs ``hold_recovery.tcl`` as its own edit. It
+takes hold buffers out, most spare slack first, by moving each buffer's loads
+onto its input net, and keeps a buffer whose loads would then fall under
+10 ps of hold or 50 ps of setup slack. ``remove_buffers`` itself stopped the
+incremental route (GRT-0703), so the loads move by odb, as in the clock chain
+step.
+
+* T20 took 900 buffers out (32 kept after a trial) and routed 722 nets again
+  with no marker, and hold buffers fell to 8.8%. Sign-off (28 checks
+  passing) failed hold at FF by 2.0 ps on 28 input paths, the worst
+  ``desc2_data[80]`` to ``u_port2.slice_data[80]``, from which two buffers
+  had been taken. The flow's two-corner session timed that input against a
+  reference clock of 384.3 ps at FF, and sign-off, one corner at a time,
+  against 373.5 ps, because the SDC's reference register for the ports
+  (``at_mean_arrival``) is another with both corners loaded. The flow saw
+  8.8 ps left where sign-off saw -2.0 ps.
+* T21 kept the buffers between a data port and its first gate: 663 out, and
+  hold buffers at 9.2%. Sign-off failed hold at FF by 0.4 ps on 4 input
+  paths (``desc1_data[4]`` to ``u_port1.slice_data[4]``), through a buffer
+  after the port's first gate that had been taken out. The run was stopped
+  after IR, without mutants and DRC.
+* T22 (de73964) keeps every buffer with a data port in its fan-in or
+  fan-out:
+
+  ::
+
+    [INFO FLW-1077] 1018 hold buffers carry over 10.0 ps of hold slack beyond their own delay, and 2034 more on ports' paths stay
+    [INFO FLW-1078] 448 hold buffers taken out, 27 kept after a trial; worst hold 1.2 ps, setup -0.6 ps
+
+  The round's repair inserted 2 buffers in 5 nets on wire load models, 372
+  nets were routed again, and detailed routing ended with no marker. The
+  round took 24 minutes.
+
+The whole ``signoff run --record`` on T22 (10 cores, 20 minutes) ends
+**SIGNOFF PASS** with 29 checks passing, and its figures are the top's rows
+in ``runs/signoff.csv``. Against T19, setup at SS reads +2.6 ps (T19 +3.1),
+hold at FF +1.2 ps, port registers 23.0 ps from the mean, worst slew
+0.313 ns, IR 1.94% (VSS) and 1.53% (VDD), 114.8 mW, and 28,549 signal nets
+with none open.
+
+.. image:: pictures/gimbal_frm_t22.png
+
+Our own checks on T22
+=====================
+
+* ``make floorplan-top`` on T22: hold buffers hold **9.6%** of the top's cell
+  area (4,888), under 10%; the top's own utilization reads 19.9% against
+  50%, a miss; SLVT 9.7% of 27,380 cells; chains, channels, pins and macros
+  as on T19.
+* Flat timing, in ps, with x across a slice's edge and v by the views:
+
+  ========  ======  ======  =====  =======  ======  ======  ======
+  Mode      Corner  Setup   Hold   x setup  x hold  v setup v hold
+  ========  ======  ======  =====  =======  ======  ======  ======
+  func      slow    +7.2    +9.7   +44.8    +30.5   +2.6    +16.3
+  shift     slow    +405.8  +16.4  +4416.0  +33.9   +405.8  +11.1
+  capture   slow    +405.8  +4.2   +4352.8  +30.5   +405.8  +11.1
+  func      fast    +108.9  +0.9   +327.1   +0.9    +113.5  +1.2
+  shift     fast    +607.6  +0.9   +4665.8  +0.9    +607.6  +1.2
+  capture   fast    +607.6  +0.9   +4619.1  +0.9    +607.6  +1.2
+  ========  ======  ======  =====  =======  ======  ======  ======
+
+  ``bist`` reads as ``func``. Flat hold at FF is worst across a slice's
+  edge, +0.9 ps, 0.3 ps under the views' figure.
+* Clock levels: the same as on T19 within 0.1 ps.
+* Scan flush on the final databases: 10 of 10 slice chains and 40 of 40 top
+  chains shift as ordered. ``make scan-paths-top``: 40 scan inputs reach SI
+  pins only, and 3,869 SE pins hang on ``scan_en``.
+* Macro power as on T19. ``make power-peak-top``: traffic 114.8 mW against
+  MBIST 113.7 mW, and the configured workload is the traffic run.
+
+``make handoff`` wrote the hand-off files from T22 and the slice's final
+layout: GDS, LEF (677 top pins), Liberty at three corners, netlists, SPEF,
+the four modes' SDC, pin lists and both levels' chain orders. The slice's
+part ran without writing its views again, since they are the ones T15 was
+built on. Not run on T20 to T22: the slice's sign-off, which S08 gives, and
+the ``--seed`` draws of other mutants and DRC windows.
+
 Failing checks by class
 =======================
 
-==========  ====  ====  ====  ====  ====
-Class       T15b  T15   T17   T18   T19
-==========  ====  ====  ====  ====  ====
-slack       14    2     0     0     0
-clocks      4     0     0     0     0
-electrical  4     4     4     4     0
-levels      1     0     0     0     0
-record      1     1     1     1     0
-==========  ====  ====  ====  ====  ====
+==========  ====  ====  ====  ====  ====  ====  ====  ====
+Class       T15b  T15   T17   T18   T19   T20   T21   T22
+==========  ====  ====  ====  ====  ====  ====  ====  ====
+slack       14    2     0     0     0     4     4     0
+clocks      4     0     0     0     0     0     0     0
+electrical  4     4     4     4     0     0     0     0
+levels      1     0     0     0     0     0     \-    0
+record      1     1     1     1     0     0     \-    0
+==========  ====  ====  ====  ====  ====  ====  ====  ====
 
 Counts are sign-off's failing items (modes and corners), pending rows
-aside.
+aside. T21's run was stopped before levels and record.

@@ -5,8 +5,9 @@ T15 to T22: the decoder's read in two cycles, and ECO rounds to sign-off
 T15 ran ``make top-base TOP_VARIANT=t15`` on commit 1cea7ad (the RTL of
 98dfc7b), 8 flow threads, on S07's slice views, and then the ECO stage of
 07e91b6 with ``make top TOP_VARIANT=t15``. T16 to T22 are later ECO rounds
-on T15's ECO layout (below), and T22 is the top's current result. The slice's layout is S07's; S08 is its
-whole sign-off run again, since the slice's bench reads the top's RTL.
+on T15's ECO layout (below), and T22 is the top's current result. The
+slice's layout is S07's; S08 is its whole sign-off run again, since the
+slice's bench reads the top's RTL.
 
 What changed
 ============

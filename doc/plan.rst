@@ -647,13 +647,86 @@ top's own cells and taps after the tree           3,728 um2
 top's own utilization                             19.1%
 ================================================  ==================
 
-The 50% target is not met, and cannot be with the slices in a row at 2:1
-(review finding R11). On the signed-off top of run T22 it reads 16.8% at
-placement, 18.8% after the tree and 19.9% routed. The upright memories make it worse, since the north
-band is sized by a 42 um memory and not by the logic. Moving the tenant
-memories into strips at the west and east ends would give part of it back,
-and is the next change to try. We do not pad the logic or change the outline
-to meet the figure.
+Outline goals
+-------------
+
+The outline of each level is the one its utilization target gives, and it
+stands as a goal on the die area in each level's limits. Both figures come
+from the placed cells and taps that our floorplan script measures.
+
+==========================================  ==================  ==================
+Quantity                                    Slice               Top
+==========================================  ==================  ==================
+placed cells and taps (slice S07, top T22)  1,987 um2           3,285 um2
+area needed at the target (52%, 50%)        3,821 um2           6,570 um2
+macros and slices beside the cells          5,618 um2           41,806 um2
+core area needed                            9,439 um2           48,376 um2
+core, width fixed by the banks, or at 2:1   78.894 x 119.64 um  311.05 x 155.53 um
+die, with a margin of 0.54 um or 1.08 um    79.974 x 120.72 um  313.21 x 157.69 um
+die area, derived                           9,655 um2           49,389 um2
+die area goal in the limits                 9,660 um2           49,400 um2
+die area built (slice S07, top T22)         9,608.9 um2         62,494.1 um2
+==========================================  ==================  ==================
+
+The top's macro area is the four slices (4 x 79.974 x 120.15 = 38,436 um2)
+and its six memories (3,371 um2). Both derived figures lie within 0.1% of
+the goals. The slice meets its goal. The top misses it by 26%, and a 2:1 die
+of 49,400 um2 is 314 um wide, which is narrower than the four slices alone
+(319.9 um).
+
+Smallest own region at 2:1
+--------------------------
+
+The top's own region is its core less the slices and memories (41,806 um2).
+Its cells need 6,570 um2 of it at 50%. With the slices in a row, the row's
+width sets the core's width, and the die's 2:1 aspect or the stack of bands
+sets its height, whichever is taller. Each term below is a measured size.
+
+* Slice width 79.974 um, as its banks fix it (4 x 16.72 um and two 6 um pin
+  channels, with the margin).
+* Channels of 9 um between slices. 5 um and 7 um overflowed (runs T05 and
+  T06).
+* A south band of 24 rows (6.48 um). 16 rows overflowed (run T03).
+* A north band of 47.4 um, because the memories stand upright. Turned, they
+  have no access point for their first read-data pin (run T02).
+* A west strip of 5.4 um for clock and reset entry, the TAP, the MBIST
+  control and the scan ports.
+
+=========================================  ============  ============  ==========  ===========
+Floorplan                                  Core width    Core height   Own region  Utilization
+=========================================  ============  ============  ==========  ===========
+built, run T22                             352.3 um      174.15 um     19,546 um2  16.8%
+tenant memories in end strips              392.3 um      195.1 um      34,718 um2  9.5%
+abutted slices, bands as built             325.3 um      174.15 um     14,844 um2  22.1%
+abutted slices, no strip or south band     319.9 um      162.15 um     10,065 um2  32.6%
+=========================================  ============  ============  ==========  ===========
+
+* End strips hold two tenant memories each (16.72 um and a pin gap of about
+  3 um). They widen the row by about 40 um, and the north band then holds
+  only the event memories (33.6 um and the 5.4 um gap). At 2:1 the wider row
+  raises the core to 195.1 um, so the own region grows. Kept at the stack's
+  height of 165.6 um instead, it is 23,158 um2 (14.2%) at 2.35:1, still
+  larger than as built.
+* Abutted slices drop the three channels. The stack of bands then sets the
+  height, and the die reads 1.86:1. The slices' ``cfg_``, ``mbist_`` and
+  ``scan_`` pins sit on their west edges, which would face the next slice,
+  so they must move to the north or south edge, and the slice must be laid
+  out and signed off again. The top's buses and the tree's trunks to the
+  south band, which use the channels today, would cross the slices on M7
+  and the third of M6 that each slice leaves, where run T09 found tree wires
+  routed twice as long as estimated. It reaches 22.1%.
+* Even without the west strip and the south band, with the memories' 42 um
+  as the only band, the four slices in a row leave 10,065 um2 and reach
+  32.6%.
+
+The 50% target therefore cannot be met with the slices in a row, whatever
+the channels, bands and memories do (review finding R11). It is listed as
+missed after three attempts: the memories turned (run T02), narrower
+channels and south band (runs T03, T05 and T06), and end strips (by the
+derivation above). The best figure is 16.8% at placement on run T22 (18.8%
+after the tree, 19.9% routed), and what limits it is the row of slices,
+whose width fixes the die at 2:1. We do not pad the logic, change the
+outline's aspect or rebuild the top for this figure.
 
 Power grid and IR drop
 ======================

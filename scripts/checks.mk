@@ -257,3 +257,46 @@ scan-paths-fails:
 	if [ $$status -eq 0 ]; then echo "SE pins passed against scan_mode"; exit 1; fi; \
 	grep -q "^SCAN PATHS FAIL: .*/SE is driven by port scan_en, not by port scan_mode" build/scan/paths_fails_se.log
 	@echo "the functional input and the wrong scan enable were caught"
+
+# HOLD BUFFERS BY ENDPOINT GROUP
+# The top's hold buffers on its final database at FF, by the endpoints that they serve. The totals must
+# match the floorplan check's count and share on the same database.
+.PHONY: hold-buffers-top hold-buffers-top-fails
+HOLD_BUFFERS = openroad -no_init -exit -threads 2 scripts/hold_buffers.tcl
+HOLD_OUT ?= build/hold_buffers
+HOLD_INPUTS = ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(TOP_RESULTS)/6_final.sdc
+HOLD_EXPECTED = $(FLOORPLAN) gimbal_frm $(TOP_RESULTS)/6_final.odb flow/gimbal_frm/config.mk 2>&1 \
+	| sed -n 's/^[A-Z]*  hold_buffers *\([0-9.]*\)% of cell area in \([0-9]*\) hold buffers.*/\2 \1/p'
+
+ifeq ($(TOP_ECO),1)
+hold-buffers-top hold-buffers-top-fails: private TOP_RESULTS = $(TOP_ECO5_RESULTS)
+endif
+
+hold-buffers-top:
+	@mkdir -p $(HOLD_OUT)
+	@expected=$$($(HOLD_EXPECTED)); \
+	if [ -z "$$expected" ]; then echo "the floorplan check gave no hold buffer figure"; exit 1; fi; \
+	$(HOLD_INPUTS) SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_fast.lib EXPECTED="$$expected" OUT=$(HOLD_OUT)/gimbal_frm.txt \
+		$(HOLD_BUFFERS)
+
+# The slice's slow view given as its fast one, a fast library without the slice, and one hold buffer more
+# than the floorplan check counts must each stop the run.
+hold-buffers-top-fails:
+	@mkdir -p $(HOLD_OUT)/fails
+	@expected=$$($(HOLD_EXPECTED)); \
+	if [ -z "$$expected" ]; then echo "the floorplan check gave no hold buffer figure"; exit 1; fi; \
+	set -- $$expected; \
+	$(HOLD_INPUTS) SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_slow.lib EXPECTED="$$expected" \
+		OUT=$(HOLD_OUT)/fails/slow_view.txt $(HOLD_BUFFERS) > $(HOLD_OUT)/fails/slow_view.log 2>&1 \
+		&& { echo "the slow view passed"; exit 1; }; \
+	$(HOLD_INPUTS) SLICE_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+		EXPECTED="$$expected" OUT=$(HOLD_OUT)/fails/no_view.txt $(HOLD_BUFFERS) > $(HOLD_OUT)/fails/no_view.log 2>&1 \
+		&& { echo "a top without the slice's view passed"; exit 1; }; \
+	$(HOLD_INPUTS) SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_fast.lib EXPECTED="$$(($$1 + 1)) $$2" \
+		OUT=$(HOLD_OUT)/fails/count.txt $(HOLD_BUFFERS) > $(HOLD_OUT)/fails/count.log 2>&1 \
+		&& { echo "a wrong count passed"; exit 1; }; \
+	grep -h "ERROR FLW" $(HOLD_OUT)/fails/slow_view.log $(HOLD_OUT)/fails/no_view.log $(HOLD_OUT)/fails/count.log
+	@grep -q "ERROR FLW-1101.*frm_slice_slow.lib is characterised at 0.63 V" $(HOLD_OUT)/fails/slow_view.log
+	@grep -q "ERROR FLW-1102.*u_slice[0-3] (frm_slice) has no Liberty view" $(HOLD_OUT)/fails/no_view.log
+	@grep -q "ERROR FLW-1106.*the floorplan check counts [0-9]* in" $(HOLD_OUT)/fails/count.log
+	@echo "the slow view, the missing view and the wrong count were caught"

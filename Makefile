@@ -58,6 +58,7 @@ include flow/gimbal_frm/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/frm_slice/eco.mk
+include flow/handoff/chains.mk
 include formal/formal.mk
 
 # MODEL

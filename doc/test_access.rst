@@ -9,6 +9,14 @@ flip-flop on ``clk`` in 40 chains, which run through the top and the four
 slices. The block owns no pads, so the chip connects the TAP and the scan
 ports to its test access.
 
+The codes, fields and chains below are those of the hand-off netlists
+(``gimbal_frm.v`` and ``frm_slice.v``), and the chain figures are read from the
+hand-off's chain order file. Measured figures come from run T22, the top's
+sign-off run on those netlists, whose gate-level simulation ran the MBIST and
+TAP tests of the bench. The bounds on an MBIST run's length are those of the
+Gimbal-FRM interface, section TAP, and the bounds on its entry and exit those
+of its section MBIST start against traffic.
+
 Test ports
 ==========
 
@@ -52,8 +60,11 @@ Code     Instruction         Length  Capture-DR and Update-DR
 1111     ``BYPASS``          1       captures 0, and every other code selects it
 =======  ==================  ======  ===============================================
 
-The IDCODE value 0x1F4D0001 holds version 0x1, part number 0xF4D0,
-manufacturer field 0x000 and the fixed 1 in bit 0.
+The IDCODE value 0x1F4D0001 holds version 0x1 in bits 31:28, part number
+0xF4D0 in bits 27:12, manufacturer field 0x000 in bits 11:1 and the fixed 1 in
+bit 0. Run T22's gate-level simulation read this IDCODE, a captured 0 ahead of
+the data in ``BYPASS`` (through code 1111 and through an unused code), and an
+all-zero ``MBIST_STATUS`` before the first run.
 
 ``tdo`` is launched on the falling edge of ``tck`` and is driven low outside
 Shift-IR and Shift-DR. It has no enable, so the chip's TAP network selects or
@@ -78,7 +89,9 @@ running, and it is discarded (see Effect on traffic and registers).
 #. Shift one bit with ``tdi`` at 1 and pass through Update-DR. The start
    register is now 1, and the bit shifted out is its old value 0.
 #. Wait in Run-Test/Idle. ``done`` rises within 3,000 ``clk`` cycles of the
-   Update-DR, which is 2.52 us at 0.840 ns or 126 ``tck`` cycles at 20 ns.
+   Update-DR, which is 2.52 us at 0.840 ns or 126 ``tck`` cycles at 20 ns. In
+   run T22 the bench, polling as in the next step, saw ``done`` 2,786 or 2,787
+   ``clk`` cycles after the Update-DR.
 #. Load ``MBIST_STATUS`` (``tdi`` 1, 1, 0, 0). Poll with one-bit data scans
    (Capture-DR, Shift-DR, Exit1-DR, Update-DR). The first bit out is ``done``,
    and each Capture-DR takes a fresh status.
@@ -119,35 +132,41 @@ the fail flag is set, because a first failure at address 0 also reads 0. The
 event memories have 7-bit addresses, and bit 7 of their fields is 0.
 
 The index is S x ``FLOW_BANKS`` + B for bank B of slice S, then the four tenant
-memories and the two event memories. Each instance below is a wrapper
-around one macro, ``u_mem``.
+memories and the two event memories. The instances below are the macros as
+the hand-off netlists name them. The top's netlist is flat, so its own macros
+carry their wrapper's name and a dot, and a slice's banks are named inside
+``frm_slice.v`` under the slice's instance.
 
-=====  ============================================  ======================  ========  ============
-Index  Instance                                      Macro                   Fail bit  Address bits
-=====  ============================================  ======================  ========  ============
-0      ``u_slice0/u_bank_control/g_bank[0].u_bank``  ``fakeram_256x128``     1         30:23
-1      ``u_slice0/u_bank_control/g_bank[1].u_bank``  ``fakeram_256x128``     2         38:31
-2      ``u_slice0/u_bank_control/g_bank[2].u_bank``  ``fakeram_256x128``     3         46:39
-3      ``u_slice0/u_bank_control/g_bank[3].u_bank``  ``fakeram_256x128``     4         54:47
-4      ``u_slice1/u_bank_control/g_bank[0].u_bank``  ``fakeram_256x128``     5         62:55
-5      ``u_slice1/u_bank_control/g_bank[1].u_bank``  ``fakeram_256x128``     6         70:63
-6      ``u_slice1/u_bank_control/g_bank[2].u_bank``  ``fakeram_256x128``     7         78:71
-7      ``u_slice1/u_bank_control/g_bank[3].u_bank``  ``fakeram_256x128``     8         86:79
-8      ``u_slice2/u_bank_control/g_bank[0].u_bank``  ``fakeram_256x128``     9         94:87
-9      ``u_slice2/u_bank_control/g_bank[1].u_bank``  ``fakeram_256x128``     10        102:95
-10     ``u_slice2/u_bank_control/g_bank[2].u_bank``  ``fakeram_256x128``     11        110:103
-11     ``u_slice2/u_bank_control/g_bank[3].u_bank``  ``fakeram_256x128``     12        118:111
-12     ``u_slice3/u_bank_control/g_bank[0].u_bank``  ``fakeram_256x128``     13        126:119
-13     ``u_slice3/u_bank_control/g_bank[1].u_bank``  ``fakeram_256x128``     14        134:127
-14     ``u_slice3/u_bank_control/g_bank[2].u_bank``  ``fakeram_256x128``     15        142:135
-15     ``u_slice3/u_bank_control/g_bank[3].u_bank``  ``fakeram_256x128``     16        150:143
-16     ``u_tenant_ram0``                             ``fakeram_256x64``      17        158:151
-17     ``u_tenant_ram1``                             ``fakeram_256x64``      18        166:159
-18     ``u_tenant_ram2``                             ``fakeram_256x64``      19        174:167
-19     ``u_tenant_ram3``                             ``fakeram_256x64``      20        182:175
-20     ``u_event_ram0``                              ``fakeregfile_128x64``  21        190:183
-21     ``u_event_ram1``                              ``fakeregfile_128x64``  22        198:191
-=====  ============================================  ======================  ========  ============
+=====  ==================================================  ======================  ========  ============
+Index  Macro instance                                      Macro                   Fail bit  Address bits
+=====  ==================================================  ======================  ========  ============
+0      ``u_slice0/u_bank_control/g_bank[0].u_bank/u_mem``  ``fakeram_256x128``     1         30:23
+1      ``u_slice0/u_bank_control/g_bank[1].u_bank/u_mem``  ``fakeram_256x128``     2         38:31
+2      ``u_slice0/u_bank_control/g_bank[2].u_bank/u_mem``  ``fakeram_256x128``     3         46:39
+3      ``u_slice0/u_bank_control/g_bank[3].u_bank/u_mem``  ``fakeram_256x128``     4         54:47
+4      ``u_slice1/u_bank_control/g_bank[0].u_bank/u_mem``  ``fakeram_256x128``     5         62:55
+5      ``u_slice1/u_bank_control/g_bank[1].u_bank/u_mem``  ``fakeram_256x128``     6         70:63
+6      ``u_slice1/u_bank_control/g_bank[2].u_bank/u_mem``  ``fakeram_256x128``     7         78:71
+7      ``u_slice1/u_bank_control/g_bank[3].u_bank/u_mem``  ``fakeram_256x128``     8         86:79
+8      ``u_slice2/u_bank_control/g_bank[0].u_bank/u_mem``  ``fakeram_256x128``     9         94:87
+9      ``u_slice2/u_bank_control/g_bank[1].u_bank/u_mem``  ``fakeram_256x128``     10        102:95
+10     ``u_slice2/u_bank_control/g_bank[2].u_bank/u_mem``  ``fakeram_256x128``     11        110:103
+11     ``u_slice2/u_bank_control/g_bank[3].u_bank/u_mem``  ``fakeram_256x128``     12        118:111
+12     ``u_slice3/u_bank_control/g_bank[0].u_bank/u_mem``  ``fakeram_256x128``     13        126:119
+13     ``u_slice3/u_bank_control/g_bank[1].u_bank/u_mem``  ``fakeram_256x128``     14        134:127
+14     ``u_slice3/u_bank_control/g_bank[2].u_bank/u_mem``  ``fakeram_256x128``     15        142:135
+15     ``u_slice3/u_bank_control/g_bank[3].u_bank/u_mem``  ``fakeram_256x128``     16        150:143
+16     ``u_tenant_ram0.u_mem``                             ``fakeram_256x64``      17        158:151
+17     ``u_tenant_ram1.u_mem``                             ``fakeram_256x64``      18        166:159
+18     ``u_tenant_ram2.u_mem``                             ``fakeram_256x64``      19        174:167
+19     ``u_tenant_ram3.u_mem``                             ``fakeram_256x64``      20        182:175
+20     ``u_event_ram0.u_mem``                              ``fakeregfile_128x64``  21        190:183
+21     ``u_event_ram1.u_mem``                              ``fakeregfile_128x64``  22        198:191
+=====  ==================================================  ======================  ========  ============
+
+Run T22's gate-level simulation planted stuck bits in these macros, among them
+one with a different first failing address in each of the 22, and read every
+flag and address at the position above.
 
 An address maps back to the data it holds in mission mode. Bank B of slice S
 at address A holds flow 256 x B + A of port S. Tenant memory T at address A
@@ -231,17 +250,18 @@ Scan
 ====
 
 Every flip-flop on ``clk`` in the top and in the slices is a scan flop on one
-of 40 chains. Chain i starts at ``scan_in[i]``, runs through segment i of the
-top's own flops and a lockup latch, then through chain i mod 10 of slice
-i div 10, and leaves on ``scan_out[i]`` straight from that slice chain's last
-flop. Chains 0 to 9 therefore pass through ``u_slice0``, 10 to 19 through
+of 40 chains, 3,869 of the top's own and 2,497 in each slice, 13,857 in all.
+Chain i starts at ``scan_in[i]``, runs through segment i of the top's own
+flops, then through a lockup latch into chain i mod 10 of slice i div 10, and
+leaves on ``scan_out[i]`` from that slice chain's last flop through buffers
+only. Chains 0 to 9 therefore pass through ``u_slice0``, 10 to 19 through
 ``u_slice1``, 20 to 29 through ``u_slice2`` and 30 to 39 through ``u_slice3``.
 
 Each slice chain holds a tenth of the slice's flops and each top segment a
-fortieth of the top's, so the chains differ by two flops at most and none is
-more than 5% longer than the shortest. On the current placements a slice chain
-holds 249 or 250 flops and a top segment 95 or 96, which gives chains of 344
-to 346 flops. The chain order file gives the final counts.
+fortieth of the top's, so the chains differ by two flops at most. In the chain
+order file a top segment holds 96 or 97 flops and a slice chain 249 or 250,
+which gives chains of 345 to 347 flops, 0.6% apart. A chain of N flops returns
+a bit at ``scan_out`` N shift cycles after it entered ``scan_in``.
 
 ============  =============  ==========================  ===================================
 Mode          ``scan_mode``  ``scan_en``                 ``clk``
@@ -256,17 +276,21 @@ In ``capture`` the tester lowers ``scan_en`` for the capture pulse and raises
 it again for the next load. It is timed there as an input with 4 ns outside the
 block. Every clock gate has its test enable on ``scan_en``. In ``shift`` every
 gated branch is clocked, and in ``capture`` the gates follow their functional
-enables, which come from scanned flops.
+enables, which come from scanned flops. Run T22's sign-off closes both modes at
+10 ns on the final layout, with setup +405.8 ps at SS and hold +1.2 ps at FF.
 
 * The ASAP7 scan flop has only a QN output, so the chains invert. A bit that
   enters ``scan_in`` is stored inverted once for each flop it has passed, and
   ``scan_out`` shows the last flop's state inverted. Lockup latches do not
-  invert.
-* A lockup latch (``DLLx1``) sits wherever a chain moves from one clock branch
-  to another, and at every slice boundary. It is clocked by the branch it
-  leaves and is open while that clock is low, so the next branch may come up to
-  half a period late without a hold miss. Flops behind one clock gate are kept
-  together, so that a chain changes branch as seldom as possible.
+  invert. A chain with an odd number of flops therefore returns its bits
+  inverted, and the chain order file marks each chain.
+* A lockup latch (``DLLx1``, or ``DLLx2`` where repair resized it) sits
+  wherever a chain moves from one clock branch to another, and at every slice
+  boundary. It is clocked by the branch it leaves and is open while that clock
+  is low, so the next branch may come up to half a period late without a hold
+  miss. Flops behind one clock gate are kept together, so that a chain changes
+  branch as seldom as possible. The chain order file lists 626 latches, 1 to 5
+  in each top segment and 12 to 16 in each slice chain.
 * Chains are ordered by placement at each level, in a serpentine over bands
   of ten rows.
 * No chain or segment ends on the first stage of a synchroniser.
@@ -277,30 +301,52 @@ enables, which come from scanned flops.
 Chain order
 -----------
 
-The flow writes the chain order of each level when it stitches the chains at
-placement, one row per element in shift order from ``scan_in``:
+The hand-off's ``gimbal_frm_chain_order.txt`` gives the 40 chains of the whole
+block, and the chain figures in this note are read from it. It is generated
+from the final databases of both levels, whose connections are traced from
+each ``scan_in`` port through the SI pins, the lockup latches and the slice's
+chain to the ``scan_out`` port. The generator writes no file if a chain
+breaks, if a count or an order differs from either level's chain file, or if
+the clock branch changes without a lockup latch. The file's first line names
+the generator. A row for each chain follows:
 
 ::
 
-   chain position instance master clock_net x_um y_um
+   chain <chain> scan_in[<chain>] scan_out[<chain>] <top flops> <slice> <slice chain> <slice flops> <flops> <lockup latches> <polarity>
 
-Flop rows carry the flop's placed position. Lockup latch rows carry the
-clock net that opens the latch and dashes for the position. In the top's file
-each chain ends with a row for the slice pin it enters (for example
-``u_slice0/scan_in[0]``) and a row for its ``scan_out`` port, and the slice's
-file lists that slice chain from its ``scan_in`` to its ``scan_out``. The
-hand-off carries the chain order of each level in its own file.
+Then come the elements of each chain in shift order from ``scan_in``, one row
+each:
+
+::
+
+   <kind> <chain> <position> <instance> <master> <clock>
+
+The kind is ``port``, ``flop``, ``latch`` or ``pin``, a pin being a slice's
+``scan_in`` or ``scan_out``. Positions count flops from 0 at ``scan_in``, so a
+latch or pin row carries the position of the flop behind it. A slice's
+elements are named under its instance (for example
+``u_slice0/u_pipeline/address_op[143]$_DFF_P_``). The clock is the clock gate
+or clock port that drives the element through the tree's buffers, and for a
+latch the branch that opens it. The polarity is ``inverted`` or ``true`` for
+a bit at ``scan_out`` against the same bit at ``scan_in``.
+
+The hand-off also carries each level's chain file as the flow wrote it when it
+stitched the chains at placement (``gimbal_frm_scan_chains.txt`` and
+``frm_slice_scan_chains.txt``). Those files name the clock nets from before
+the clock tree was built and the latch masters from before repair, which
+resized 24 of the top's 82 latches to ``DLLx2``. Tests are therefore written
+from the chain order file.
 
 What is not scanned
 -------------------
 
-* The ``tck`` domain is not on any chain. It holds the TAP controller, the
-  instruction register, the data shift register, the bypass bit, the MBIST
-  start register, the ``tdo`` flop and the ``done`` synchroniser. Their state
-  must hold while the chains shift, so they can only be tested through the
-  TAP's operation (``IDCODE``, ``BYPASS`` and MBIST runs). ``scan_mode`` blocks
-  the MBIST start, so the TAP's state cannot disturb a capture, and ``trst_n``
-  can be held low during scan.
+* The ``tck`` domain is not on any chain. Its 228 flops hold the TAP
+  controller, the instruction register, the data shift register, the bypass
+  bit, the MBIST start register, the ``tdo`` flop and the ``done``
+  synchroniser. Their state must hold while the chains shift, so they can only
+  be tested through the TAP's operation (``IDCODE``, ``BYPASS`` and MBIST
+  runs). ``scan_mode`` blocks the MBIST start, so the TAP's state cannot
+  disturb a capture, and ``trst_n`` can be held low during scan.
 * The 22 memories are not on the chains. MBIST covers them.
 
 Known limits
@@ -315,5 +361,9 @@ Known limits
   failing address per macro with no failing bit or element.
 * MBIST results are lost when ``rst_n`` falls.
 * ``tdo`` has no output enable.
-* A shift through every chain and a full MBIST run on the final netlists are
-  part of sign-off. Their state is kept in the targets table of the README.
+* The IDCODE's manufacturer field is 0x000, which is no assigned JEDEC code.
+* On the final netlists, run T22 shifted a pattern through all 40 chains in
+  the order of the chain files, and ran March C- on all 22 macros in the
+  bench's gate-level simulation. Both passed, and the run record "T15 to T22"
+  gives them. Both simulations run without delays, so timing rests on
+  sign-off's static timing in each mode.

@@ -114,20 +114,28 @@ ci: cases-check test early-slice floorplan-slice floorplan-fails scan-flush-slic
 # One openroad run per corner, because a run with several corners
 # gives every Liberty view the slow clock to output.
 SLICE_VIEWS = $(SLICE_BUILD)/views
-SLICE_OPENROAD = SLICE_ODB=$(SLICE_RESULTS)/6_final.odb \
-	SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+SLICE_FINAL = $(if $(filter 1,$(SLICE_ECO)),$(SLICE_ECO_RESULTS),$(SLICE_RESULTS))
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,frm_slice_slow.lib frm_slice_fast.lib frm_slice_typical.lib \
+	frm_slice.lef frm_slice.gds)
+SLICE_OPENROAD = SLICE_ODB=$(SLICE_FINAL)/6_final.odb \
+	SLICE_SPEF=$(SLICE_FINAL)/6_final.spef \
 	SLICE_SDC_FILE=$(CURDIR)/constraints/frm_slice_flow.sdc \
 	VIEW_DIR=$(SLICE_VIEWS) \
 	SLICE_LEF=$(SLICE_VIEWS)/frm_slice.lef \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
-slice-views: slice
+# The views are remade only when the final slice or their scripts change. The top's synthesis reads them, so
+# views written again after the top was built would rebuild the whole top.
+slice-views: slice $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEW_FILES) &: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef $(SLICE_FINAL)/6_final.gds \
+		flow/frm_slice/views.tcl flow/frm_slice/abstract.tcl flow/frm_slice/unique_vias.py constraints/frm_slice_flow.sdc
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_CORNER=slow $(SLICE_OPENROAD) flow/frm_slice/views.tcl > $(SLICE_VIEWS)/slow.log
 	VIEW_CORNER=fast $(SLICE_OPENROAD) flow/frm_slice/views.tcl > $(SLICE_VIEWS)/fast.log
 	VIEW_CORNER=typical $(SLICE_OPENROAD) flow/frm_slice/views.tcl > $(SLICE_VIEWS)/typical.log
 	$(SLICE_OPENROAD) flow/frm_slice/abstract.tcl > $(SLICE_VIEWS)/abstract.log
-	SLICE_GDS_IN=$(SLICE_RESULTS)/6_final.gds SLICE_GDS_OUT=$(SLICE_VIEWS)/frm_slice.gds \
+	SLICE_GDS_IN=$(SLICE_FINAL)/6_final.gds SLICE_GDS_OUT=$(SLICE_VIEWS)/frm_slice.gds \
 	  $(PYTHON_EXE) flow/frm_slice/unique_vias.py
 
 slice-image: slice

@@ -38,11 +38,17 @@ File                                        Contents
                                             prefix ``frm_slice_``
 ``gimbal_frm.lef``                          abstract of the top
 ``frm_slice.lef``                           abstract of the slice
-``gimbal_frm_slow.lib``,                    timing models of the top, one per corner
-``gimbal_frm_typical.lib``,
-``gimbal_frm_fast.lib``
-``frm_slice_slow.lib``,                     timing models of the slice, one per corner
-``frm_slice_typical.lib``,
+``gimbal_frm_func_slow.lib``,               timing models of the top in the functional
+``gimbal_frm_func_typical.lib``,            mode, one per corner
+``gimbal_frm_func_fast.lib``
+``gimbal_frm_capture_slow.lib``,            timing models of the top in scan capture,
+``gimbal_frm_capture_typical.lib``,         which serve shift too, one per corner
+``gimbal_frm_capture_fast.lib``
+``frm_slice_func_slow.lib`` and the         timing models of the slice in each of
+others of ``func`` and ``capture``          those modes, from which the top's are
+                                            written
+``frm_slice_slow.lib``,                     timing models of the slice from its flow
+``frm_slice_typical.lib``,                  SDC, on which the top was built
 ``frm_slice_fast.lib``
 ``gimbal_frm.v``                            routed top netlist, scan stitched, with the
                                             slices as ``frm_slice`` instances
@@ -75,10 +81,11 @@ and the typical view serves every corner with a 10% derate in place of the
 usual 5%. Every timing figure on a path through a memory is therefore an
 estimate.
 
-Use the four mode files for chip timing. The repository also has a flow SDC
-for each level, which leaves ``scan_mode`` and ``scan_en`` free so that the
-flow repairs hold on shift paths behind the clock gates. It is meant for the
-flow and does not describe a mode.
+The four mode files hold the block's constraints for chip timing, and the
+section Timing views says which view serves which mode. The repository also
+has a flow SDC for each level, which leaves ``scan_mode`` and ``scan_en`` free
+so that the flow repairs hold on shift paths behind the clock gates. It is
+meant for the flow and does not describe a mode.
 
 Outline and pins
 ================
@@ -248,6 +255,157 @@ registers, which the SDC takes from a reference register pin, not from the
 ``clk`` pin. The chip's flops at the other end of each port must be clocked in
 balance with the block's registers, as the top's tree does for the slices.
 ``rst_n`` and ``trst_n`` have the bounds given under Resets.
+
+Timing views
+============
+
+Each view of the top is written by OpenSTA's ``write_timing_model`` from the
+top's final database and parasitics, with each slice timed by its own view of
+the same corner. One openroad run writes one view from one mode file, and the
+view's library and file name carry the mode and the corner (library
+``gimbal_frm_func_slow`` in ``gimbal_frm_func_slow.lib``). Each view's log in
+``build/handoff_logs/`` names the ports that the mode leaves without arcs.
+
+Views by mode
+-------------
+
+========================  ==========  ===============================================
+Chip mode                 ``clk``     Block timing
+========================  ==========  ===============================================
+mission mode              0.840 ns    ``gimbal_frm_func_*.lib``
+MBIST                     0.840 ns    ``gimbal_frm_func_*.lib``
+scan shift and capture    10 ns       ``gimbal_frm_capture_*.lib``
+sign-off of the chip      all modes   the four mode files on both netlists and
+                                      both SPEFs
+========================  ==========  ===============================================
+
+* The ``bist`` mode file holds the same constraints as ``func``, so the
+  functional views serve MBIST too.
+* The test views are written from the ``capture`` mode file, which holds
+  ``scan_mode`` at 1 and times ``scan_en`` as an input. The ``shift`` mode
+  file holds ``scan_en`` at 1, and OpenSTA then disables the unconditional
+  clock arc of every clock gate (``ICGx*``), whose falling clock edge the kit
+  models by arcs on conditions of ``ENA`` and ``SE``. No rising clock edge
+  reaches a flop behind a clock gate in that mode, and a view written from it
+  had no arcs on 114 of the 128 data bits of each descriptor port and on 14
+  of the 40 ``scan_in`` ports. With ``scan_en`` free, the capture views time
+  the paths from ``scan_in`` to the SI pins and from the last flops to
+  ``scan_out`` at the same 10 ns.
+* The top's views read the slice's views of the same mode and corner, which
+  the hand-off writes from the slice's own mode files.
+* The views are models of the layout. Sign-off-quality chip timing reads the
+  block's netlists and SPEFs with the mode files, as our flat timing does,
+  and the differences below show what the views leave out.
+
+Each view holds the following arcs.
+
+* Setup and hold of each timed input against its clock pin, as scalars. They
+  include the delay of the ``BUFx2_ASAP7_75t_R`` that the mode files put on
+  every input, driving the block's own input net.
+* The late clock-to-output of each output, as a table over the load. No view
+  holds an early clock-to-output.
+* The insertion delays of ``clk`` and ``tck``. The clock ports are undriven
+  while a view is written, because the writer would add a driving cell's
+  delay to every arc.
+* No derate and no uncertainty. The writer sets the mode file's 5% derates
+  aside, so the chip applies its own. On run T22 in ``func`` at SS the
+  block's derate adds 34 to 46 ps to the input constraints and 29 to 42 ps to
+  the late clock-to-output of the sampled ports below, and takes 29 to 41 ps
+  off the early one.
+
+The writer honours case analysis and exceptions in the setup and hold arcs,
+but takes clock-to-output from arrivals alone.
+
+* ``scan_mode`` has no arcs in any view, nor ``scan_en`` and ``scan_in`` in
+  the functional views, where the paths to SI pins are false.
+* The functional views carry clock-to-output arcs on ``scan_out``, which
+  ``func`` does not time. The chip must not time them in mission mode.
+* ``rst_n`` has a setup arc only and ``trst_n`` setup arcs only, as the mode
+  files check no hold on either.
+
+Views against flat timing
+-------------------------
+
+``make view-check-top`` compares the functional and capture views at SS and
+FF with flat timing of both final netlists, the top's SPEF and each slice's
+SPEF on its instance, in the view's mode. It samples ``desc0_valid``,
+``desc0_data[0]``, ``desc1_data[64]``, ``desc2_data[127]``, ``desc3_valid``,
+``desc0_ready``, ``desc3_ready``, ``rec_ready``, ``rec_valid``,
+``rec_data[0]``, ``rec_data[63]``, ``scan_in[0]``, ``scan_in[4]``,
+``scan_in[39]``, ``scan_en``, ``scan_out[0]``, ``scan_out[39]``, ``tms``,
+``tdi`` and ``tdo``. The flat figures are taken as the writer takes its own,
+without derate or uncertainty.
+
+* An input's setup is the data delay from the port on the worst path, less
+  the capture clock's latency, plus the flop's setup time. Hold is the latency
+  less the data delay plus the hold time.
+* An output's clock-to-output is its arrival after the launching clock edge at
+  the mode file's load (4 fF, 8 fF on the record outputs), late and early.
+  The view's table is read at the same load.
+
+The check fails when a view's library name or nominal supply and temperature
+do not match the mode and corner, when an input constraint lies more than
+10 ps from flat timing, when a late clock-to-output lies more than 10 ps below
+or 25 ps above it, when flat timing has a path for which the view has no arc,
+or when the view has an input arc for which flat timing has no path. The
+early clock-to-output has no bound, because no view holds one.
+``make view-check-top-fails`` sees it fail on the slow functional view given
+as the fast one, also with its library renamed, and on a copy with the arcs of
+``tdi`` moved to another pin and the constraints of ``desc0_valid`` set to
+999 ps.
+
+On the layout of run T22 (the release rebuild T23 equals it) the functional
+views pass at SS and FF, with 56 rows each, and the capture views fail on
+``scan_en`` setup, 2 of 80 rows at SS and 1 of 80 at FF. The typical views
+are not compared, as our flat timing has no typical corner. No sampled path
+starts or ends at a memory, so no figure below rests on the typical-only
+memory models. The difference is the view less flat timing.
+
+==========================  ======  ======================  ==========  ==========  ==========
+Ports                       Corner  Check                   View, ps    Flat, ps    Difference
+==========================  ======  ======================  ==========  ==========  ==========
+inputs but ``scan_en``      SS      setup and hold          \-          \-          -1.0 to +0.4
+inputs but ``scan_en``      FF      setup and hold          \-          \-          -0.5 to +0.3
+``scan_en``, capture        SS      setup, fall             772.7       790.8       -18.1
+``scan_en``, capture        SS      setup, rise             786.3       803.3       -17.0
+``scan_en``, capture        FF      setup, fall             466.1       480.7       -14.5
+``scan_en``, capture        FF      setup, rise             414.1       422.6       -8.5
+``scan_en``, capture        SS, FF  hold                    \-          \-          -0.2 to -0.1
+``rec_data[0]``             SS      clock-to-output         798.3       776.2       +22.1
+``tdo``                     SS      clock-to-output         597.6       587.0       +10.5
+``desc3_ready``             SS      clock-to-output         844.3       841.9       +2.3
+``scan_out[39]``, capture   SS      clock-to-output         1,157.4     1,156.8     +0.7
+``rec_data[0]``             FF      clock-to-output         480.0       469.9       +10.1
+``rec_valid``               SS      early clock-to-output   832.3       787.8       +44.5
+``tdo``                     SS      early clock-to-output   598.7       575.4       +23.4
+``desc0_ready``             FF      early clock-to-output   529.7       504.6       +25.2
+``tdo``                     FF      early clock-to-output   376.4       363.4       +13.0
+==========================  ======  ======================  ==========  ==========  ==========
+
+* The input constraints agree within 1 ps, except ``scan_en``'s setup in the
+  capture views, which is up to 18.1 ps short of flat timing at SS and
+  14.5 ps at FF. Its worst path ends inside a slice, whose view holds setup
+  as a scalar, written with a ``BUFx2`` driving ``scan_en`` (15.9 ps of
+  transition) and an ideal clock. In the top, the slice's ``scan_en`` pin
+  sees 171.6 ps of transition at SS and its ``clk`` pin 62.3 ps, which make
+  the path in the slice 15 ps longer. Written again with those transitions,
+  the slice's arc brings the top's view within 2 ps of flat timing. One
+  slice view serves four instances with different transitions, so the views
+  are not written that way. The chip must allow 20 ps more setup on
+  ``scan_en`` in capture than the view gives, which 4 ns of budget at 10 ns
+  covers. The check fails here, and the miss is listed in the project's
+  open items.
+* The late clock-to-output lies up to 22 ps above flat timing, which errs on
+  the safe side for the chip's setup. Each table starts from the arrival at
+  the mode file's own load and adds the driver's delay for the chip's load on
+  top. Read at no load, the tables of ``desc0_ready`` and ``rec_data[0]`` give
+  824.7 and 775.6 ps at SS, within 1 ps of flat timing at 4 and 8 fF. A
+  functional view written at SS without the mode files' loads came within
+  9 ps of flat timing in a trial, but below it, so we keep the loads.
+* The early clock-to-output lies 23 to 45 ps at SS and 13 to 25 ps at FF below
+  the view's one figure. A chip hold check at an output that reads the view
+  is optimistic by that much, so the chip's hold margin at the outputs must
+  cover it, or the check must read the netlists and SPEFs.
 
 Power grid
 ==========

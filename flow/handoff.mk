@@ -27,7 +27,8 @@ SLICE_HANDOFF_OPENROAD = HANDOFF_ODB=$(SLICE_HANDOFF_ODB) $(HANDOFF_OPENROAD)
 TOP_HANDOFF_OPENROAD = HANDOFF_ODB=$(TOP_HANDOFF_ODB) HANDOFF_SPEF=$(TOP_HANDOFF_SPEF) $(HANDOFF_OPENROAD)
 TOP_MEMORY_LIBS = $(HANDOFF_NLDM)/fakeram_256x64.lib $(HANDOFF_NLDM)/fakeregfile_128x64.lib
 
-.PHONY: handoff handoff-slice handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins
+.PHONY: handoff handoff-slice handoff-slice-views handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc \
+	handoff-top-pins
 
 handoff: handoff-slice handoff-top
 
@@ -57,22 +58,96 @@ handoff-top-abstract:
 	HANDOFF_OUT=$(HANDOFF)/gimbal_frm.lef $(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_abstract.log \
 		$(HANDOFF_SCRIPTS)/abstract.tcl
 
-# The views are timed by the flow SDC, as the slice's are.
-TOP_VIEW_SDC = $(CURDIR)/constraints/gimbal_frm_flow.sdc
+# The chip times the block in its functional mode, and its scan ports at 10 ns. The test views come from the
+# capture mode, whose scan_en is free: with scan_en held at 1, as in shift, the timer passes no clock edge through
+# the clock gates, and a view from it has no arcs on the ports of the gated branches. A kept folder loses the
+# views of the flow SDC, which bore no mode in their names.
+TOP_VIEW_MODES = func capture
+TOP_VIEW_CORNERS = slow fast typical
 
-# One openroad run a corner, since a run with several gives every view the slow clock to output.
-handoff-top-views:
+# The top's views read slice views written from the slice's file of the same mode. The views that the top was
+# built on come from the slice's flow SDC, which leaves scan_mode and scan_en free and gives them multicycles.
+handoff-slice-views:
+	$(call handoff_require,$(SLICE_HANDOFF_ODB) $(SLICE_RESULTS)/6_final.spef)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	for mode in $(TOP_VIEW_MODES); do \
+		for corner in $(TOP_VIEW_CORNERS); do \
+			HANDOFF_ODB=$(SLICE_HANDOFF_ODB) HANDOFF_SPEF=$(SLICE_RESULTS)/6_final.spef \
+				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS=$(HANDOFF_NLDM)/fakeram_256x128.lib \
+				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/frm_slice_$${mode}_$$corner.lib \
+				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/frm_slice_$${mode}_$$corner.log $(HANDOFF_SCRIPTS)/views.tcl \
+				|| exit 1; \
+		done; \
+	done
+
+ifeq ($(SLICE_ECO),1)
+handoff-slice-views: private SLICE_RESULTS = $(SLICE_ECO_RESULTS)
+endif
+
+# One openroad run a view, since a run with several corners gives every view the slow clock to output.
+handoff-top-views: handoff-slice-views
 	$(call handoff_require,$(TOP_WRITER_INPUTS))
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	HANDOFF_CORNER=slow HANDOFF_MACRO_LIBS="$(SLICE_VIEWS)/frm_slice_slow.lib $(TOP_MEMORY_LIBS)" \
-		HANDOFF_SDC=$(TOP_VIEW_SDC) HANDOFF_OUT=$(HANDOFF)/gimbal_frm_slow.lib \
-		$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_slow.log $(HANDOFF_SCRIPTS)/views.tcl
-	HANDOFF_CORNER=fast HANDOFF_MACRO_LIBS="$(SLICE_VIEWS)/frm_slice_fast.lib $(TOP_MEMORY_LIBS)" \
-		HANDOFF_SDC=$(TOP_VIEW_SDC) HANDOFF_OUT=$(HANDOFF)/gimbal_frm_fast.lib \
-		$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_fast.log $(HANDOFF_SCRIPTS)/views.tcl
-	HANDOFF_CORNER=typical HANDOFF_MACRO_LIBS="$(SLICE_VIEWS)/frm_slice_typical.lib $(TOP_MEMORY_LIBS)" \
-		HANDOFF_SDC=$(TOP_VIEW_SDC) HANDOFF_OUT=$(HANDOFF)/gimbal_frm_typical.lib \
-		$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_typical.log $(HANDOFF_SCRIPTS)/views.tcl
+	rm -f $(HANDOFF)/gimbal_frm_slow.lib $(HANDOFF)/gimbal_frm_fast.lib $(HANDOFF)/gimbal_frm_typical.lib
+	for mode in $(TOP_VIEW_MODES); do \
+		for corner in $(TOP_VIEW_CORNERS); do \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				HANDOFF_MACRO_LIBS="$(HANDOFF)/frm_slice_$${mode}_$$corner.lib $(TOP_MEMORY_LIBS)" \
+				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/gimbal_frm_$${mode}_$$corner.lib \
+				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_$${mode}_$$corner.log $(HANDOFF_SCRIPTS)/views.tcl \
+				|| exit 1; \
+		done; \
+	done
+
+# VIEW CHECK
+# Each functional and shift view of the top against flat timing of both final levels at a sample of its ports,
+# at SS and FF. It reads the hand-off views, or those in VIEW_CHECK_VIEWS, and runs outside CI.
+VIEW_CHECK_VIEWS ?= $(HANDOFF)
+VIEW_CHECK_OUT ?= $(BUILD)/view_check
+VIEW_CHECK_THREADS ?= 4
+VIEW_CHECK = SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	python3 scripts/view_check.py --sta "sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit"
+
+.PHONY: view-check-top view-check-top-fails
+view-check-top view-check-top-fails: private SLICE_RESULTS = $(SLICE_ECO_RESULTS)
+view-check-top view-check-top-fails: private TOP_RESULTS = $(TOP_FINAL)
+
+view-check-top:
+	@status=0; \
+	for mode in func capture; do \
+		for corner in slow fast; do \
+			$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_$${mode}_$$corner.lib --mode $$mode --corner $$corner \
+				--out $(VIEW_CHECK_OUT) || status=1; \
+			echo; \
+		done; \
+	done; \
+	exit $$status
+
+# The check must fail on the slow functional view given as the fast one, also once its library is renamed to
+# the fast one, and on a copy in which tdi's arcs sit on another pin and desc0_valid's constraints read 999 ps.
+view-check-top-fails:
+	@mkdir -p $(VIEW_CHECK_OUT)/fails
+	@sed 's/^library (gimbal_frm_func_slow)/library (gimbal_frm_func_fast)/' $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib \
+		> $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_fast.lib
+	@for view in $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_fast.lib; do \
+		$(VIEW_CHECK) $$view --mode func --corner fast --out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/corner.log 2>&1; \
+		status=$$?; \
+		cat $(VIEW_CHECK_OUT)/fails/corner.log; \
+		if [ $$status -eq 0 ]; then echo "$$view passed as a fast view"; exit 1; fi; \
+		grep -q "^VIEW CHECK FAIL: .*\(not a func view at the fast corner\|has nom_voltage [0-9.]*, the fast corner\)" \
+			$(VIEW_CHECK_OUT)/fails/corner.log || exit 1; \
+	done
+	@sed -e 's/pin("tdi")/pin("tdi_moved")/' -e '/pin("desc0_valid")/,/^    }$$/ s/values("[-0-9.]*")/values("999.0")/' \
+		$(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib > $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow.lib
+	@$(VIEW_CHECK) $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow.lib --mode func --corner slow --out $(VIEW_CHECK_OUT)/fails \
+		> $(VIEW_CHECK_OUT)/fails/edited.log 2>&1; \
+	status=$$?; \
+	grep "^VIEW CHECK FAIL" $(VIEW_CHECK_OUT)/fails/edited.log; \
+	if [ $$status -eq 0 ]; then echo "the edited view passed"; exit 1; fi; \
+	grep -q "^VIEW CHECK FAIL: desc0_valid setup (clk rise, rise): outside" $(VIEW_CHECK_OUT)/fails/edited.log && \
+	grep -q "^VIEW CHECK FAIL: tdi setup (tck rise, rise): no arc in the view" $(VIEW_CHECK_OUT)/fails/edited.log
+	@echo "the slow view as the fast one, renamed or not, and the edited view were caught"
 
 # Each mode is written at the slow corner from the final layout, so its reference registers are the routed ones.
 handoff-top-sdc:

@@ -68,21 +68,17 @@ TOP_VIEW_CORNERS = slow fast typical
 # The top's views read slice views written from the slice's file of the same mode. The views that the top was
 # built on come from the slice's flow SDC, which leaves scan_mode and scan_en free and gives them multicycles.
 handoff-slice-views:
-	$(call handoff_require,$(SLICE_HANDOFF_ODB) $(SLICE_RESULTS)/6_final.spef)
+	$(call handoff_require,$(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	for mode in $(TOP_VIEW_MODES); do \
 		for corner in $(TOP_VIEW_CORNERS); do \
-			HANDOFF_ODB=$(SLICE_HANDOFF_ODB) HANDOFF_SPEF=$(SLICE_RESULTS)/6_final.spef \
+			HANDOFF_ODB=$(SLICE_FINAL)/6_final.odb HANDOFF_SPEF=$(SLICE_FINAL)/6_final.spef \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS=$(HANDOFF_NLDM)/fakeram_256x128.lib \
 				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/frm_slice_$${mode}_$$corner.lib \
 				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/frm_slice_$${mode}_$$corner.log $(HANDOFF_SCRIPTS)/views.tcl \
 				|| exit 1; \
 		done; \
 	done
-
-ifeq ($(SLICE_ECO),1)
-handoff-slice-views: private SLICE_RESULTS = $(SLICE_ECO_RESULTS)
-endif
 
 # One openroad run a view, since a run with several corners gives every view the slow clock to output.
 handoff-top-views: handoff-slice-views

@@ -28,41 +28,45 @@ Target              Work                                         Output
 ``make handoff``    both levels, then every file listed below    ``build/handoff/``
 ==================  ===========================================  ======================
 
-``build/handoff/`` holds the following files.
+``build/handoff/`` holds the following files. Every file comes from the
+release rebuild, built by commit 169351a: the slice's from run S09 and the
+top's from run T23. The abstracts, the Liberty views, the mode files, the pin
+files and the chain order are written from those databases by the hand-off
+scripts of release 1.0 (commit 311defd). Files marked as an estimate
+hold arcs through the memories, whose models have a typical view only.
 
-==========================================  ===============================================
-File                                        Contents
-==========================================  ===============================================
-``gimbal_frm.gds``                          top layout with the four slices merged in
-``frm_slice.gds``                           slice layout, its via cells renamed with the
-                                            prefix ``frm_slice_``
-``gimbal_frm.lef``                          abstract of the top
-``frm_slice.lef``                           abstract of the slice
-``gimbal_frm_func_slow.lib``,               timing models of the top in the functional
-``gimbal_frm_func_typical.lib``,            mode, one per corner
-``gimbal_frm_func_fast.lib``
-``gimbal_frm_capture_slow.lib``,            timing models of the top in scan capture,
-``gimbal_frm_capture_typical.lib``,         which serve shift too, one per corner
-``gimbal_frm_capture_fast.lib``
-``frm_slice_func_slow.lib`` and the         timing models of the slice in each of
-others of ``func`` and ``capture``          those modes, from which the top's are
-                                            written
-``frm_slice_slow.lib``,                     timing models of the slice from its flow
-``frm_slice_typical.lib``,                  SDC, on which the top was built
-``frm_slice_fast.lib``
-``gimbal_frm.v``                            routed top netlist, scan stitched, with the
-                                            slices as ``frm_slice`` instances
-``frm_slice.v``                             routed slice netlist, scan stitched
-``gimbal_frm.spef``, ``frm_slice.spef``     parasitics of each level from its final routing
-``gimbal_frm_func.sdc``,                    constraints of the four modes
-``gimbal_frm_bist.sdc``,
+============================================  ================================================  =========
+File                                          Contents                                          Run
+============================================  ================================================  =========
+``gimbal_frm.gds``                            top layout with the four slices merged in         T23
+``frm_slice.gds``                             slice layout, its via cells renamed with the      S09
+                                              prefix ``frm_slice_``
+``gimbal_frm.lef``                            abstract of the top                               T23
+``frm_slice.lef``                             abstract of the slice                             S09
+``gimbal_frm_func_slow.lib`` and the          timing models of the top in the functional mode,  T23
+``typical`` and ``fast`` views                one per corner (estimate)
+``gimbal_frm_capture_slow.lib`` and the       timing models of the top in scan capture, which   T23
+``typical`` and ``fast`` views                serve shift too (estimate)
+``frm_slice_func_slow.lib``,                  timing models of the slice in each of those       S09
+``frm_slice_capture_slow.lib`` and their      modes, from which the top's are written
+``typical`` and ``fast`` views                (estimate)
+``frm_slice_slow.lib`` and the ``typical``    timing models of the slice from its flow SDC, on  S09
+and ``fast`` views                            which the top was built (estimate)
+``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T23
+                                              slices as ``frm_slice`` instances
+``frm_slice.v``                               routed slice netlist, scan stitched               S09
+``gimbal_frm.spef``, ``frm_slice.spef``       parasitics of each level from its final routing   T23, S09
+``gimbal_frm_func.sdc``,                      constraints of the four modes, with each          T23
+``gimbal_frm_bist.sdc``,                      reference register of the final layout
 ``gimbal_frm_shift.sdc``,
 ``gimbal_frm_capture.sdc``
-``gimbal_frm_pins.txt``,                    pin order of each level with edge, layer and
-``frm_slice_pins.txt``                      position
-``gimbal_frm_scan_chains.txt``,             scan chain order of each level
-``frm_slice_scan_chains.txt``
-==========================================  ===============================================
+``gimbal_frm_pins.txt``,                      pin order of each level with edge, layer and      T23, S09
+``frm_slice_pins.txt``                        position
+``gimbal_frm_chain_order.txt``                the 40 chains of the whole block, traced through  T23, S09
+                                              both final databases
+``gimbal_frm_scan_chains.txt``,               scan chain order of each level as the flow        T23, S09
+``frm_slice_scan_chains.txt``                 stitched it at placement
+============================================  ================================================  =========
 
 The corners are those of the ASAP7 libraries.
 
@@ -108,7 +112,7 @@ section says why).
   left beside the slices and memories at 50% utilization.
 
 With the slice of run S05 (79.974 x 120.150 um) the top of run T06 comes out
-as below, and the signed-off top of run T22 keeps this floorplan. The figures
+as below, and the released top of run T23 keeps this floorplan. The figures
 move with the slice's height.
 
 =================================================  ==========================
@@ -354,9 +358,10 @@ as the fast one, also with its library renamed, and on a copy with the arcs of
 ``tdi`` moved to another pin and the constraints of ``desc0_valid`` set to
 999 ps.
 
-On the layout of run T22 (the release rebuild T23 equals it) the functional
-views pass at SS and FF, with 56 rows each, and the capture views fail on
-``scan_en`` setup, 2 of 80 rows at SS and 1 of 80 at FF. The typical views
+On the release hand-off of run T23 the functional views pass at SS and FF,
+with 68 rows each, and the capture views fail on ``scan_en`` setup, 2 of 80
+rows at SS and 1 of 80 at FF. The same views written on T22's layout gave the
+same figures. The typical views
 are not compared, as our flat timing has no typical corner. No sampled path
 starts or ends at a memory, so no figure below rests on the typical-only
 memory models. The difference is the view less flat timing.
@@ -478,8 +483,13 @@ Requirements on the environment
 Status
 ======
 
-Both levels pass their whole sign-off runs: the slice on run S08 and the top
-on run T22. The top's own utilization (19.9% routed against 50%) misses its
-target and is listed as open. The figures in this note marked with a run come from that
-run's record, and the measured figures of every target are kept in the
-targets table of the README.
+The slice is signed off: its whole sign-off run passes on the release
+rebuild (run S09). The top passes every sign-off check but its outline goal
+(run T23), and it misses its own utilization target (16.8% at placement
+against 50%). The floorplan cannot reach either with four slices in a row,
+as the Gimbal-FRM specification derives in its section Floorplan, so the
+block is handed off as it stands and is not signed off. The capture views'
+``scan_en`` setup is the one open item of the hand-off itself (see Timing
+views). The figures in this note marked with a run come from that run's
+record, and the measured figures of every target are kept in the targets
+table of the README.

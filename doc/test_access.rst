@@ -11,7 +11,7 @@ ports to its test access.
 
 The codes, fields and chains below are those of the hand-off netlists
 (``gimbal_frm.v`` and ``frm_slice.v``), and the chain figures are read from the
-hand-off's chain order file. Measured figures come from run T22, the top's
+hand-off's chain order file. Measured figures come from run T23, the top's
 sign-off run on those netlists, whose gate-level simulation ran the MBIST and
 TAP tests of the bench. The bounds on an MBIST run's length are those of the
 Gimbal-FRM interface, section TAP, and the bounds on its entry and exit those
@@ -62,7 +62,7 @@ Code     Instruction         Length  Capture-DR and Update-DR
 
 The IDCODE value 0x1F4D0001 holds version 0x1 in bits 31:28, part number
 0xF4D0 in bits 27:12, manufacturer field 0x000 in bits 11:1 and the fixed 1 in
-bit 0. Run T22's gate-level simulation read this IDCODE, a captured 0 ahead of
+bit 0. Run T23's gate-level simulation read this IDCODE, a captured 0 ahead of
 the data in ``BYPASS`` (through code 1111 and through an unused code), and an
 all-zero ``MBIST_STATUS`` before the first run.
 
@@ -90,8 +90,9 @@ running, and it is discarded (see Effect on traffic and registers).
    register is now 1, and the bit shifted out is its old value 0.
 #. Wait in Run-Test/Idle. ``done`` rises within 3,000 ``clk`` cycles of the
    Update-DR, which is 2.52 us at 0.840 ns or 126 ``tck`` cycles at 20 ns. In
-   run T22 the bench, polling as in the next step, saw ``done`` 2,786 or 2,787
-   ``clk`` cycles after the Update-DR.
+   run T23 the bench, polling as in the next step, saw ``done`` 2,786 to 2,858
+   ``clk`` cycles after the Update-DR, and 2,786 or 2,787 in 60 of its 64
+   runs.
 #. Load ``MBIST_STATUS`` (``tdi`` 1, 1, 0, 0). Poll with one-bit data scans
    (Capture-DR, Shift-DR, Exit1-DR, Update-DR). The first bit out is ``done``,
    and each Capture-DR takes a fresh status.
@@ -164,7 +165,7 @@ Index  Macro instance                                      Macro                
 21     ``u_event_ram1.u_mem``                              ``fakeregfile_128x64``  22        198:191
 =====  ==================================================  ======================  ========  ============
 
-Run T22's gate-level simulation planted stuck bits in these macros, among them
+Run T23's gate-level simulation planted stuck bits in these macros, among them
 one with a different first failing address in each of the 22, and read every
 flag and address at the position above.
 
@@ -276,7 +277,7 @@ In ``capture`` the tester lowers ``scan_en`` for the capture pulse and raises
 it again for the next load. It is timed there as an input with 4 ns outside the
 block. Every clock gate has its test enable on ``scan_en``. In ``shift`` every
 gated branch is clocked, and in ``capture`` the gates follow their functional
-enables, which come from scanned flops. Run T22's sign-off closes both modes at
+enables, which come from scanned flops. Run T23's sign-off closes both modes at
 10 ns on the final layout, with setup +405.8 ps at SS and hold +1.2 ps at FF.
 
 * The ASAP7 scan flop has only a QN output, so the chains invert. A bit that
@@ -362,8 +363,8 @@ Known limits
 * MBIST results are lost when ``rst_n`` falls.
 * ``tdo`` has no output enable.
 * The IDCODE's manufacturer field is 0x000, which is no assigned JEDEC code.
-* On the final netlists, run T22 shifted a pattern through all 40 chains in
+* On the final netlists, run T23 shifted a pattern through all 40 chains in
   the order of the chain files, and ran March C- on all 22 macros in the
-  bench's gate-level simulation. Both passed, and the run record "T15 to T22"
-  gives them. Both simulations run without delays, so timing rests on
+  bench's gate-level simulation. Both passed, and the run record "S09 and
+  T23: the release rebuild" gives them. Both simulations run without delays, so timing rests on
   sign-off's static timing in each mode.

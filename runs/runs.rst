@@ -42,6 +42,8 @@ T19   top        b8386c5  GDS, sign-off   +3.1 (so)    0         +1.2 (so)   0  
 T20   top        b8386c5  GDS, sign-off   +2.5 (so)    0         -2.0 (so)   0         0    3,678
 T21   top        b8386c5  GDS, timing     +2.6 (so)    0         -0.4 (so)   0         0    \-
 T22   top        de73964  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
+S09   frm_slice  169351a  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T23   top        169351a  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -88,5 +90,9 @@ T21's sign-off run was stopped after IR. T22 is the top's current result and
 ends SIGNOFF PASS. S08 is the slice's whole sign-off run again on S07's
 layout, since the slice's bench reads the top's RTL. Their record is "T15 to
 T22: the decoder's read in two cycles, and ECO rounds to sign-off".
+S09 and T23 are the release rebuild, one ``make signoff`` from an empty
+build folder on 169351a. They repeat S07's and T22's layouts exactly, and
+the top's run ends SIGNOFF OPEN on its outline goal alone. Their record is
+"S09 and T23: the release rebuild".
 
 Each run has a record of its own in this folder, titled by its run name.

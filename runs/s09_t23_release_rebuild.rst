@@ -142,6 +142,9 @@ Release runs and hand-off
   cause.
 * ``make handoff-chains`` wrote the chain order: 40 chains of 345 to 347
   flops and 626 lockup latches.
+* On the same build, ``make view-check-top-fails``,
+  ``make handoff-chains-fails`` and ``make hold-buffers-top-fails`` each saw
+  their check fail on every bad input they plant.
 
 Hold buffers by endpoint
 ========================
@@ -196,9 +199,6 @@ What was not run
 * ``signoff run --record`` was not run, so ``runs/signoff.csv`` keeps the
   figures of S07 and T22. The rebuild's equal them (above), and both
   ``record`` checks pass against them.
-* ``make view-check-top-fails``, ``make hold-buffers-top-fails`` and
-  ``make handoff-chains-fails`` ran on T22's layout in the working build
-  folder, not on this one.
 * ``make proof-armed`` reads only the RTL and was not run again here.
 * The typical views of the top are not compared with flat timing, which has
   no typical corner.

@@ -126,14 +126,25 @@ $(TOP_ECO5_RESULTS)/6_final.gds: $(TOP_ECO4_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 		ECO_EDIT_TCL=$(TOP_DIR)/hold_recovery.tcl ECO_HOLD_RECOVERY_COUNT=900 ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
 	cp $(TOP_ECO4_RESULTS)/scan_chains.txt $(TOP_ECO5_RESULTS)/scan_chains.txt
 
+# SIXTH ECO ROUND
+# On run T23's top the slices' scan_en pins saw 44 to 171 ps of transition at SS, at the ends of the south
+# band's buffer chain, where the slice's views assume the boundary contract's edge. The sixth round puts a
+# buffer beside each slice's scan_en pin (slice_drivers.tcl) and repairs nothing else.
+TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco6
+
+$(TOP_ECO6_RESULTS)/6_final.gds: $(TOP_ECO5_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slice_drivers.tcl
+	$(call top_eco_round,$(TOP_VARIANT)_eco6,$(TOP_ECO5_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_EDIT_TCL=$(TOP_DIR)/slice_drivers.tcl ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
+	cp $(TOP_ECO5_RESULTS)/scan_chains.txt $(TOP_ECO6_RESULTS)/scan_chains.txt
+
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO5_RESULTS)
+TOP_FINAL = $(TOP_ECO6_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO5_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO6_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -154,5 +165,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO5_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO6_RESULTS)
 endif

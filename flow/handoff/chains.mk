@@ -58,7 +58,7 @@ handoff-chains-fails:
 	@echo "the cut chain, the bypassed latch and both wrong chain files were caught"
 
 ifeq ($(TOP_ECO),1)
-handoff-chains handoff-chains-fails: private TOP_RESULTS = $(TOP_ECO5_RESULTS)
+handoff-chains handoff-chains-fails: private TOP_RESULTS = $(TOP_FINAL)
 endif
 ifeq ($(SLICE_ECO),1)
 handoff-chains handoff-chains-fails: private SLICE_RESULTS = $(SLICE_ECO_RESULTS)

@@ -39,11 +39,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
-# The top's views are written without a clock driver, because write_timing_model counts it into every arc.
-if {![info exists ::writing_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+# Sign-off wants a driving cell on every input, so it times the slice with a BUFx2 at each. A mode's views are
+# written at the edges of the slice boundary contract instead, because write_timing_model holds each input
+# check as a scalar taken at the edge that it is given, and counts a clock port's driving cell into every arc.
+# The flow's own views keep the drivers, less the clock's, that the top was built on.
+if {[info exists ::writing_views] && $::sdc_mode ne "flow"} {
+  source [file join [file dirname [info script]] frm_slice_boundary.tcl]
+  slice_input_transitions $::env(HANDOFF_CORNER)
+} else {
+  if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 4 [all_outputs]
 
 # at_mean_arrival comes with the sign-off command, found through PATH.

@@ -818,3 +818,51 @@ band. The ``cfg_``, ``mbist_`` and scan buses run up to about 300 um from the
 west strip, and the top retimes them with pipeline registers where the wire
 needs it. The slice's port budgets start at half the period on each side of
 the boundary and are then derived from the top's measured wire delays.
+
+Slice boundary
+--------------
+
+The slice's views hold each input check as one number, taken at the edge that
+the view is written with, and one view serves all four slices. The top and the
+slice therefore share a contract on the transition at every slice input, by
+group and corner. The top keeps every edge within it at all four slices, and
+the slice's mode views are written at its edges, setup at the slowest and hold
+at the fastest. The clock is part of the contract, so the views also carry the
+insertion delay of a real ``clk`` edge.
+
+===========  ==========================================  ==========  ==========  ==========
+Group        Slice inputs                                SS, ps      TT, ps      FF, ps
+===========  ==========================================  ==========  ==========  ==========
+clock        ``clk``                                     45 to 105   35 to 95    30 to 95
+reset        ``rst_n``                                   8 to 305    5 to 265    4 to 245
+descriptor   ``desc_valid``, ``desc_op``, ``desc_data``  8 to 320    5 to 230    4 to 165
+config       ``cfg_params``, ``cfg_port``                8 to 260    5 to 215    4 to 195
+event        ``evt_ready``                               8 to 210    5 to 145    4 to 120
+MBIST        ``mbist_start``                             8 to 280    5 to 220    4 to 195
+scan mode    ``scan_mode``                               8 to 315    5 to 240    4 to 205
+scan enable  ``scan_en``                                 8 to 30     5 to 20     4 to 15
+scan in      ``scan_in``                                 8 to 245    5 to 175    4 to 145
+===========  ==========================================  ==========  ==========  ==========
+
+* Each upper end is the slowest edge of its group on any slice of run T24,
+  plus 10%, in steps of 5 ps and never above the kit's limit of 320 ps. Most
+  of the slow edges are long wires from the west strip and the port registers'
+  outputs to the far end of a slice's pins.
+* The lower end is a floor under every edge that the top gives, except on
+  ``clk``. The slice's clock latency moves by about 0.2 ps for each ps of
+  ``clk`` edge (201.3 ps at SS with an ideal edge, 213.9 ps at 45 ps), so the
+  clock's lower end stays 10% under its sharpest edge, and the views' early
+  latency stays near the flat figure.
+* ``scan_en`` reached the slices at the ends of the south band's buffer chain,
+  at 44 to 171 ps at SS on run T23. The top's sixth ECO round drives each
+  slice's ``scan_en`` pin from its own ``BUFx4_ASAP7_75t_L`` beside the pin,
+  which gives 15 to 23 ps at SS on run T24, and the contract holds it to
+  30 ps.
+* ``cfg_port`` is tied at each slice and never switches, so no edge applies.
+
+Sign-off wants a driving cell on every input, so the slice's own sign-off
+times its inputs behind a ``BUFx2_ASAP7_75t_R``. The flow's views of the
+slice, on which the top was built and is signed off, are written the same way
+with an ideal clock. The hand-off's views are written at the contract, and our
+own check holds the final top to it at every corner. Flat timing of both
+levels reads the real edges and covers what the views leave out.

@@ -269,7 +269,7 @@ HOLD_EXPECTED = $(FLOORPLAN) gimbal_frm $(TOP_RESULTS)/6_final.odb flow/gimbal_f
 	| sed -n 's/^[A-Z]*  hold_buffers *\([0-9.]*\)% of cell area in \([0-9]*\) hold buffers.*/\2 \1/p'
 
 ifeq ($(TOP_ECO),1)
-hold-buffers-top hold-buffers-top-fails: private TOP_RESULTS = $(TOP_ECO5_RESULTS)
+hold-buffers-top hold-buffers-top-fails: private TOP_RESULTS = $(TOP_FINAL)
 endif
 
 hold-buffers-top:
@@ -300,3 +300,49 @@ hold-buffers-top-fails:
 	@grep -q "ERROR FLW-1102.*u_slice[0-3] (frm_slice) has no Liberty view" $(HOLD_OUT)/fails/no_view.log
 	@grep -q "ERROR FLW-1106.*the floorplan check counts [0-9]* in" $(HOLD_OUT)/fails/count.log
 	@echo "the slow view, the missing view and the wrong count were caught"
+
+# SLICE BOUNDARY
+# The transition at every input of every slice in the final top, at each corner, against the slice boundary
+# contract that the slice's views assume.
+.PHONY: slice-boundary slice-boundary-fails
+SLICE_BOUNDARY = openroad -no_init -exit -threads 4 scripts/slice_boundary.tcl
+SLICE_BOUNDARY_OUT ?= build/slice_boundary
+SLICE_BOUNDARY_CORNERS = slow typical fast
+
+ifeq ($(TOP_ECO),1)
+slice-boundary slice-boundary-fails: private TOP_RESULTS = $(TOP_FINAL)
+endif
+
+slice-boundary:
+	@mkdir -p $(SLICE_BOUNDARY_OUT)
+	@status=0; \
+	for corner in $(SLICE_BOUNDARY_CORNERS); do \
+		ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_$$corner.lib \
+			CORNER=$$corner OUT=$(SLICE_BOUNDARY_OUT)/$$corner.tsv $(SLICE_BOUNDARY) > $(SLICE_BOUNDARY_OUT)/$$corner.log 2>&1 \
+			|| status=1; \
+		grep -h "FLW-111[0-7]" $(SLICE_BOUNDARY_OUT)/$$corner.log | sed 's/^\[[A-Z]* FLW-[0-9]*\] //'; \
+		grep -q "SLICE BOUNDARY PASS" $(SLICE_BOUNDARY_OUT)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The fifth ECO round's top, whose slices' scan_en pins have no drivers of their own, must fail on scan_en.
+# The slow view given at the fast corner, and a contract that leaves scan_in out, must each stop the check.
+slice-boundary-fails:
+	@mkdir -p $(SLICE_BOUNDARY_OUT)/fails
+	@ODB=$(TOP_ECO5_RESULTS)/6_final.odb SPEF=$(TOP_ECO5_RESULTS)/6_final.spef SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_slow.lib \
+		CORNER=slow OUT=$(SLICE_BOUNDARY_OUT)/fails/eco5.tsv $(SLICE_BOUNDARY) > $(SLICE_BOUNDARY_OUT)/fails/eco5.log 2>&1 \
+		&& { echo "the fifth round's top passed"; exit 1; }; \
+	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_slow.lib \
+		CORNER=fast OUT=$(SLICE_BOUNDARY_OUT)/fails/corner.tsv $(SLICE_BOUNDARY) > $(SLICE_BOUNDARY_OUT)/fails/corner.log 2>&1 \
+		&& { echo "the slow view passed at the fast corner"; exit 1; }; \
+	grep -v "^  scan_in " constraints/frm_slice_boundary.tcl > $(SLICE_BOUNDARY_OUT)/fails/contract.tcl; \
+	CONTRACT=$(SLICE_BOUNDARY_OUT)/fails/contract.tcl ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+		SLICE_LIB=$(TOP_SLICE_VIEWS)/frm_slice_slow.lib CORNER=slow OUT=$(SLICE_BOUNDARY_OUT)/fails/contract.tsv \
+		$(SLICE_BOUNDARY) > $(SLICE_BOUNDARY_OUT)/fails/contract.log 2>&1 \
+		&& { echo "a contract without scan_in passed"; exit 1; }; \
+	grep -h "SLICE BOUNDARY FAIL\|ERROR FLW" $(SLICE_BOUNDARY_OUT)/fails/eco5.log $(SLICE_BOUNDARY_OUT)/fails/corner.log \
+		$(SLICE_BOUNDARY_OUT)/fails/contract.log
+	@grep -q "^slow.u_slice3.scan_en.scan_en.*over 30 ps" $(SLICE_BOUNDARY_OUT)/fails/eco5.tsv
+	@grep -q "ERROR FLW-1111.*frm_slice_slow.lib is characterised at 0.63 V" $(SLICE_BOUNDARY_OUT)/fails/corner.log
+	@grep -q "ERROR FLW-1113.*scan_in\[0\] is in no group" $(SLICE_BOUNDARY_OUT)/fails/contract.log
+	@echo "the fifth round's top, the slow view at the fast corner and the contract without scan_in were caught"

@@ -14,3 +14,13 @@ foreach vt {LVT RVT SLVT} {
 foreach library $::env(HANDOFF_MACRO_LIBS) {
   read_liberty $library
 }
+
+# A min view writer times the slices by their late views on late paths and their early views on early ones.
+foreach bound {max min} {
+  set variable HANDOFF_[string toupper $bound]_LIBS
+  if {[info exists ::env($variable)]} {
+    foreach library $::env($variable) {
+      read_liberty -$bound $library
+    }
+  }
+}

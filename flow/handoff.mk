@@ -67,31 +67,47 @@ TOP_VIEW_CORNERS = slow fast typical
 
 # The top's views read slice views written from the slice's file of the same mode. The views that the top was
 # built on come from the slice's flow SDC, which leaves scan_mode and scan_en free and gives them multicycles.
+# Each max view has a min view beside it, which holds the early clock-to-output that write_timing_model leaves
+# out and is written from the max view in a run of its own.
+SLICE_VIEW_WRITER = HANDOFF_ODB=$(SLICE_FINAL)/6_final.odb HANDOFF_SPEF=$(SLICE_FINAL)/6_final.spef \
+	HANDOFF_MACRO_LIBS=$(HANDOFF_NLDM)/fakeram_256x128.lib
+
 handoff-slice-views:
 	$(call handoff_require,$(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	for mode in $(TOP_VIEW_MODES); do \
 		for corner in $(TOP_VIEW_CORNERS); do \
-			HANDOFF_ODB=$(SLICE_FINAL)/6_final.odb HANDOFF_SPEF=$(SLICE_FINAL)/6_final.spef \
-				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS=$(HANDOFF_NLDM)/fakeram_256x128.lib \
-				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/frm_slice_$${mode}_$$corner.lib \
-				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/frm_slice_$${mode}_$$corner.log $(HANDOFF_SCRIPTS)/views.tcl \
-				|| exit 1; \
+			view=frm_slice_$${mode}_$$corner; \
+			$(SLICE_VIEW_WRITER) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$$view.lib \
+				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$$view.log $(HANDOFF_SCRIPTS)/views.tcl || exit 1; \
+			$(SLICE_VIEW_WRITER) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_VIEW=$(HANDOFF)/$$view.lib \
+				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib \
+				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_min.log $(HANDOFF_SCRIPTS)/min_view.tcl || exit 1; \
 		done; \
 	done
 
-# One openroad run a view, since a run with several corners gives every view the slow clock to output.
+# One openroad run a view, since a run with several corners gives every view the slow clock to output. The
+# min view's run times each slice by its max view on late paths and its min view on early ones, so the early
+# figures of the scan chain ends through the slices come from the slices' early arcs.
 handoff-top-views: handoff-slice-views
 	$(call handoff_require,$(TOP_WRITER_INPUTS))
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	rm -f $(HANDOFF)/gimbal_frm_slow.lib $(HANDOFF)/gimbal_frm_fast.lib $(HANDOFF)/gimbal_frm_typical.lib
 	for mode in $(TOP_VIEW_MODES); do \
 		for corner in $(TOP_VIEW_CORNERS); do \
+			view=gimbal_frm_$${mode}_$$corner; \
 			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 				HANDOFF_MACRO_LIBS="$(HANDOFF)/frm_slice_$${mode}_$$corner.lib $(TOP_MEMORY_LIBS)" \
-				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/gimbal_frm_$${mode}_$$corner.lib \
-				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/gimbal_frm_$${mode}_$$corner.log $(HANDOFF_SCRIPTS)/views.tcl \
-				|| exit 1; \
+				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$$view.lib \
+				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$$view.log $(HANDOFF_SCRIPTS)/views.tcl || exit 1; \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS="$(TOP_MEMORY_LIBS)" \
+				HANDOFF_MAX_LIBS=$(HANDOFF)/frm_slice_$${mode}_$$corner.lib \
+				HANDOFF_MIN_LIBS=$(HANDOFF)/frm_slice_$${mode}_$${corner}_min.lib \
+				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_VIEW=$(HANDOFF)/$$view.lib \
+				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib \
+				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_min.log $(HANDOFF_SCRIPTS)/min_view.tcl || exit 1; \
 		done; \
 	done
 

@@ -129,7 +129,8 @@ view-check-top:
 	@status=0; \
 	for mode in func capture; do \
 		for corner in slow fast; do \
-			$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_$${mode}_$$corner.lib --mode $$mode --corner $$corner \
+			$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_$${mode}_$$corner.lib \
+				--min-view $(VIEW_CHECK_VIEWS)/gimbal_frm_$${mode}_$${corner}_min.lib --mode $$mode --corner $$corner \
 				--out $(VIEW_CHECK_OUT) || status=1; \
 			echo; \
 		done; \
@@ -138,12 +139,15 @@ view-check-top:
 
 # The check must fail on the slow functional view given as the fast one, also once its library is renamed to
 # the fast one, and on a copy in which tdi's arcs sit on another pin and desc0_valid's constraints read 999 ps.
+# It must also fail on the max view given as the min view, also once renamed to the min view, and on a min view
+# whose early clock-to-output tables are lowered by 40 ps.
 view-check-top-fails:
-	@mkdir -p $(VIEW_CHECK_OUT)/fails
+	@mkdir -p $(VIEW_CHECK_OUT)/fails/lowered
 	@sed 's/^library (gimbal_frm_func_slow)/library (gimbal_frm_func_fast)/' $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib \
 		> $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_fast.lib
 	@for view in $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_fast.lib; do \
-		$(VIEW_CHECK) $$view --mode func --corner fast --out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/corner.log 2>&1; \
+		$(VIEW_CHECK) $$view --min-view $(VIEW_CHECK_VIEWS)/gimbal_frm_func_fast_min.lib --mode func --corner fast \
+			--out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/corner.log 2>&1; \
 		status=$$?; \
 		cat $(VIEW_CHECK_OUT)/fails/corner.log; \
 		if [ $$status -eq 0 ]; then echo "$$view passed as a fast view"; exit 1; fi; \
@@ -152,14 +156,46 @@ view-check-top-fails:
 	done
 	@sed -e 's/pin("tdi")/pin("tdi_moved")/' -e '/pin("desc0_valid")/,/^    }$$/ s/values("[-0-9.]*")/values("999.0")/' \
 		$(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib > $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow.lib
-	@$(VIEW_CHECK) $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow.lib --mode func --corner slow --out $(VIEW_CHECK_OUT)/fails \
-		> $(VIEW_CHECK_OUT)/fails/edited.log 2>&1; \
+	@$(VIEW_CHECK) $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow.lib --min-view $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow_min.lib \
+		--mode func --corner slow --out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/edited.log 2>&1; \
 	status=$$?; \
 	grep "^VIEW CHECK FAIL" $(VIEW_CHECK_OUT)/fails/edited.log; \
 	if [ $$status -eq 0 ]; then echo "the edited view passed"; exit 1; fi; \
 	grep -q "^VIEW CHECK FAIL: desc0_valid setup (clk rise, rise): outside" $(VIEW_CHECK_OUT)/fails/edited.log && \
 	grep -q "^VIEW CHECK FAIL: tdi setup (tck rise, rise): no arc in the view" $(VIEW_CHECK_OUT)/fails/edited.log
-	@echo "the slow view as the fast one, renamed or not, and the edited view were caught"
+	@$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib --min-view $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib \
+		--mode func --corner slow --out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/max_as_min.log 2>&1; \
+	status=$$?; \
+	cat $(VIEW_CHECK_OUT)/fails/max_as_min.log; \
+	if [ $$status -eq 0 ]; then echo "the max view passed as the min view"; exit 1; fi; \
+	grep -q "^VIEW CHECK FAIL: library gimbal_frm_func_slow in .* is not a func min view at the slow corner" \
+		$(VIEW_CHECK_OUT)/fails/max_as_min.log
+	@sed 's/^library (gimbal_frm_func_slow)/library (gimbal_frm_func_slow_min)/' $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib \
+		> $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow_min.lib
+	@$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib --min-view $(VIEW_CHECK_OUT)/fails/gimbal_frm_func_slow_min.lib \
+		--mode func --corner slow --out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/renamed_max.log 2>&1; \
+	status=$$?; \
+	grep "^VIEW CHECK FAIL" $(VIEW_CHECK_OUT)/fails/renamed_max.log; \
+	if [ $$status -eq 0 ]; then echo "the renamed max view passed as the min view"; exit 1; fi; \
+	grep -q "^VIEW CHECK FAIL: rec_valid early clock-to-output (clk rise, rise): outside -25 to +0 ps" \
+		$(VIEW_CHECK_OUT)/fails/renamed_max.log
+	@awk '/cell_(rise|fall)\(template_/ { table = 1 } \
+		table && /values\("/ { \
+			start = index($$0, "values(\"") + 8; stop = index($$0, "\");"); \
+			count = split(substr($$0, start, stop - start), values, ","); text = ""; \
+			for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", values[i] - 40); \
+			$$0 = substr($$0, 1, start - 1) text substr($$0, stop); table = 0 } \
+		{ print }' $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow_min.lib > $(VIEW_CHECK_OUT)/fails/lowered/gimbal_frm_func_slow_min.lib
+	@$(VIEW_CHECK) $(VIEW_CHECK_VIEWS)/gimbal_frm_func_slow.lib \
+		--min-view $(VIEW_CHECK_OUT)/fails/lowered/gimbal_frm_func_slow_min.lib --mode func --corner slow \
+		--out $(VIEW_CHECK_OUT)/fails > $(VIEW_CHECK_OUT)/fails/lowered.log 2>&1; \
+	status=$$?; \
+	grep "^VIEW CHECK FAIL" $(VIEW_CHECK_OUT)/fails/lowered.log; \
+	if [ $$status -eq 0 ]; then echo "the lowered min view passed"; exit 1; fi; \
+	grep -q "^VIEW CHECK FAIL: tdo early clock-to-output (tck fall, rise): outside -25 to +0 ps" \
+		$(VIEW_CHECK_OUT)/fails/lowered.log
+	@echo "the slow view as the fast one, renamed or not, the edited view, the max view as the min view, renamed or" \
+		"not, and the lowered min view were caught"
 
 # Each mode is written at the slow corner from the final layout, so its reference registers are the routed ones.
 handoff-top-sdc:

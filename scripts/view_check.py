@@ -19,10 +19,13 @@ SAMPLE = [
 # another corner or layout, which moves them by 80 ps or more. The late clock-to-output lies up to 22 ps above
 # flat timing on T22 (rec_data at 8 fF, SS), because the writer starts each table from the arrival at the
 # constraints' own output load and adds the driver's delay for the chip's load on top. It may therefore be up
-# to 25 ps above and 10 ps below. The view holds no early clock-to-output, so those rows show how much later
-# the view's figure is than the early arrival that a chip's hold check needs, and they have no bound.
+# to 25 ps above and 10 ps below. The min view's early clock-to-output is timed at each load of its tables. It
+# must never lie above flat timing's early arrival, which would make a chip's hold check optimistic, and may
+# lie up to 25 ps below it. On release 1.0 it lay 0.3 to 1.0 ps below flat timing at the top's own outputs and
+# 6 to 15 ps below at scan_out, whose paths pass through the slices' min views.
 INPUT_BOUNDS = (-10.0, 10.0)
 LATE_OUTPUT_BOUNDS = (-10.0, 25.0)
+EARLY_OUTPUT_BOUNDS = (-25.0, 0.0)
 
 # The memories have typical views only, so a figure on a path that ends or starts at one is an estimate.
 MEMORIES = {"fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"}
@@ -82,11 +85,15 @@ def numbers(text):
     return [float(value) for value in text.split(",")]
 
 
-def view_arcs(library):
+def view_pins(library):
     cells = library.children("cell")
     if len(cells) != 1:
         fail(f"library {library.name} holds {len(cells)} cells, not 1")
-    pins = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
+    return cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
+
+
+def view_arcs(library):
+    pins = view_pins(library)
     arcs = {}
     for pin in pins:
         for timing in pin.children("timing"):
@@ -119,13 +126,14 @@ def at_load(table, load):
 
 
 # CORNER AND MODE
-def check_view(library, path, mode, corner):
+def check_view(library, path, mode, corner, suffix=""):
     if library.attributes.get("time_unit") != "1ps":
         fail(f"{path} counts time in {library.attributes.get('time_unit')}, not 1ps")
     if library.attributes.get("capacitive_load_unit") != "1,fF":
         fail(f"{path} counts capacitance in {library.attributes.get('capacitive_load_unit')}, not 1 fF")
-    if not library.name.endswith(f"_{mode}_{corner}"):
-        fail(f"library {library.name} in {path} is not a {mode} view at the {corner} corner")
+    if not library.name.endswith(f"_{mode}_{corner}{suffix}"):
+        kind = "min view" if suffix else "view"
+        fail(f"library {library.name} in {path} is not a {mode} {kind} at the {corner} corner")
     kit = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
     reference = kit / f"asap7sc7p5t_SEQ_RVT_{PROCESS[corner]}_nldm_220123.lib"
     if not reference.is_file():
@@ -136,6 +144,28 @@ def check_view(library, path, mode, corner):
             fail(f"no {name} in {reference.name} or {path}")
         if float(library.attributes[name]) != float(expected[name]):
             fail(f"{path} has {name} {library.attributes[name]}, the {corner} corner {expected[name]}")
+
+
+# MIN VIEW AGAINST MAX VIEW
+# The min view is the max view with other clock-to-output tables, so pins, arcs, tables and constraints match.
+def compare_views(library, min_library, arcs, early_arcs):
+    failures = []
+    pins = {pin.name: pin.attributes.get("direction") for pin in view_pins(library)}
+    early_pins = {pin.name: pin.attributes.get("direction") for pin in view_pins(min_library)}
+    for name in sorted(set(pins) | set(early_pins)):
+        if pins.get(name) != early_pins.get(name):
+            failures.append(f"pin {name} is {pins.get(name, 'missing')} in the max view and "
+                            f"{early_pins.get(name, 'missing')} in the min view")
+    for key in sorted(set(arcs) | set(early_arcs), key=str):
+        pin, related, timing_type = key
+        if key not in arcs or key not in early_arcs:
+            failures.append(f"{pin} {timing_type} arc from {related} is only in the "
+                            f"{'max' if key in arcs else 'min'} view")
+        elif set(arcs[key]) != set(early_arcs[key]):
+            failures.append(f"{pin} {timing_type} arc from {related} has other tables in the min view")
+        elif not timing_type.endswith("_edge") and arcs[key] != early_arcs[key]:
+            failures.append(f"{pin} {timing_type} arc from {related} has other values in the min view")
+    return failures
 
 
 # FLAT TIMING
@@ -174,7 +204,7 @@ def flat_rows(arguments, out):
 
 
 # COMPARE
-def compare(arcs, clocks, figures):
+def compare(arcs, early_arcs, clocks, figures):
     rows = []
     failures = []
     compared = {"input": 0, "output": 0}
@@ -192,20 +222,19 @@ def compare(arcs, clocks, figures):
             else:
                 check = {"max": "clock-to-output", "min": "early clock-to-output"}[bound]
                 kind = {"rise": "cell_rise", "fall": "cell_fall"}[transition]
-                tables = arcs.get((port, clocks[clock], f"{edge_word}_edge"), {})
-                bounds = LATE_OUTPUT_BOUNDS if bound == "max" else None
+                bound_arcs = arcs if bound == "max" else early_arcs
+                tables = bound_arcs.get((port, clocks[clock], f"{edge_word}_edge"), {})
+                bounds = LATE_OUTPUT_BOUNDS if bound == "max" else EARLY_OUTPUT_BOUNDS
             view = at_load(tables[kind], load) if kind in tables else None
             if view is None and flat is None:
                 continue
             label = f"{clock} {edge}, {transition}"
             if view is None:
-                verdict = "FAIL no arc in the view"
+                verdict = "FAIL no arc in the min view" if check.startswith("early") else "FAIL no arc in the view"
             elif flat is None:
                 # Clock-to-output arcs are written from arrivals, so they stay on outputs that the mode leaves
                 # untimed. Setup and hold arcs come from timed paths only.
                 verdict = "view only" if direction == "output" else "FAIL no flat path"
-            elif bounds is None:
-                verdict = "late only"
             elif not bounds[0] <= view - flat <= bounds[1]:
                 verdict = f"FAIL outside {bounds[0]:+g} to {bounds[1]:+g} ps"
             else:
@@ -227,8 +256,11 @@ def compare(arcs, clocks, figures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="A top Liberty view against flat timing of the same layout at its ports.")
+    parser = argparse.ArgumentParser(description="A top Liberty view and its min view against flat timing of the same "
+                                     "layout at its ports.")
     parser.add_argument("view", type=pathlib.Path, help="a view of the top, such as gimbal_frm_func_slow.lib")
+    parser.add_argument("--min-view", type=pathlib.Path, required=True,
+                        help="the min view of the same mode and corner, such as gimbal_frm_func_slow_min.lib")
     parser.add_argument("--mode", required=True, choices=["func", "capture"])
     parser.add_argument("--corner", required=True, choices=sorted(PROCESS))
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "view_check")
@@ -236,21 +268,28 @@ def main():
     arguments = parser.parse_args()
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
-    if not arguments.view.is_file():
-        fail(f"no view {arguments.view}")
+    for view in (arguments.view, arguments.min_view):
+        if not view.is_file():
+            fail(f"no view {view}")
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     library = read_liberty(arguments.view)
     check_view(library, arguments.view, arguments.mode, arguments.corner)
+    min_library = read_liberty(arguments.min_view)
+    check_view(min_library, arguments.min_view, arguments.mode, arguments.corner, "_min")
     arcs = view_arcs(library)
+    early_arcs = view_arcs(min_library)
+    view_failures = compare_views(library, min_library, arcs, early_arcs)
     clocks, figures = flat_rows(arguments, arguments.out)
     for clock, source in clocks.items():
         if not any(related == source for _, related, _ in arcs):
             fail(f"the view has no arc related to {source}, the source of clock {clock}")
-    rows, failures = compare(arcs, clocks, figures)
+    rows, failures = compare(arcs, early_arcs, clocks, figures)
+    failures = view_failures + failures
 
     # TABLE
-    lines = [f"{library.name} against flat timing, mode {arguments.mode}, corner {arguments.corner}, values in ps",
+    lines = [f"{library.name} and {min_library.name} against flat timing, mode {arguments.mode}, "
+             f"corner {arguments.corner}, values in ps",
              f"{'port':16} {'check':22} {'clock, data':18} {'view':>9} {'flat':>9} {'view-flat':>9}  verdict"]
     for port, check, label, view, flat, verdict in rows:
         view_text = "-" if view is None else f"{view:.1f}"

@@ -32,8 +32,10 @@ Target              Work                                         Output
 release rebuild, built by commit 169351a: the slice's from run S09 and the
 top's from run T23. The abstracts, the Liberty views, the mode files, the pin
 files and the chain order are written from those databases by the hand-off
-scripts of release 1.0 (commit 311defd). Files marked as an estimate
-hold arcs through the memories, whose models have a typical view only.
+scripts of release 1.0 (commit 311defd), and the min views on the same
+databases by the min view writer that came after it. Files marked as an
+estimate hold arcs through the memories, whose models have a typical view
+only.
 
 ============================================  ================================================  =========
 File                                          Contents                                          Run
@@ -52,6 +54,8 @@ File                                          Contents                          
 ``typical`` and ``fast`` views                (estimate)
 ``frm_slice_slow.lib`` and the ``typical``    timing models of the slice from its flow SDC, on  S09
 and ``fast`` views                            which the top was built (estimate)
+``gimbal_frm_func_slow_min.lib`` and a        min view beside each mode view above, with the    T23, S09
+``_min.lib`` beside every other mode view     early clock-to-output for hold (estimate)
 ``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T23
                                               slices as ``frm_slice`` instances
 ``frm_slice.v``                               routed slice netlist, scan stitched               S09
@@ -306,8 +310,8 @@ Each view holds the following arcs.
 * Setup and hold of each timed input against its clock pin, as scalars. They
   include the delay of the ``BUFx2_ASAP7_75t_R`` that the mode files put on
   every input, driving the block's own input net.
-* The late clock-to-output of each output, as a table over the load. No view
-  holds an early clock-to-output.
+* The late clock-to-output of each output, as a table over the load. The
+  early one is in the min view (see Min views).
 * The insertion delays of ``clk`` and ``tck``. The clock ports are undriven
   while a view is written, because the writer would add a driving cell's
   delay to every arc.
@@ -327,11 +331,45 @@ but takes clock-to-output from arrivals alone.
 * ``rst_n`` has a setup arc only and ``trst_n`` setup arcs only, as the mode
   files check no hold on either.
 
+Min views
+---------
+
+``write_timing_model`` writes the late clock-to-output alone, so each mode
+view has a min view beside it, written from it in a run of its own
+(``gimbal_frm_func_slow_min.lib``, library ``gimbal_frm_func_slow_min``). The
+chip reads the pair as one model, the mode view by ``read_liberty -max`` and
+the min view by ``read_liberty -min``.
+
+* The min view holds the same cell, pins, setup and hold constraints and
+  clock insertion delays as its mode view.
+* Each clocked output arc holds the early clock-to-output and the early
+  transition at the port, timed on the final layout at every load of the
+  table's axis, in the mode file with the clock ports undriven and without
+  derates, as the mode view is written. The SPEF is read again after each
+  load, because OpenSTA times a load set after timing has run on the
+  parasitics reduced for the load before it. Without that, the slice's
+  ``evt_valid`` arrived 227 ps early at 92 fF at FF.
+* The top's min views time each slice by its mode view on late paths and its
+  min view on early ones, so the early figures of ``scan_out`` come from the
+  slices' early arcs.
+* The top's min views are written 1 ps early. The top alone sees each slice's
+  clock pin as the lumped capacitance of its view, and the clock buffer that
+  drives ``u_slice2``, ``u_slice3`` and their port registers then clocked
+  ``desc2_ready`` and ``desc3_ready`` 0.75 ps later at SS (0.39 ps at FF) than
+  flat timing. Every other output lay at or below flat timing.
+* The mode views add the driver's delay at a lumped load and leave out the
+  resistance of the wire to the port. Far above the mode files' loads, their
+  late figure can therefore lie below the early one. At 92 fF the slice's
+  ``evt_valid`` arrives up to 183 ps later than its mode view gives, and the
+  top's ``rec_data[42]`` up to 11.6 ps at FF. At loads near 4 and 8 fF, as
+  below, the mode views lie above flat timing. A chip that loads an output
+  far more must time it from the netlists and SPEFs.
+
 Views against flat timing
 -------------------------
 
-``make view-check-top`` compares the functional and capture views at SS and
-FF with flat timing of both final netlists, the top's SPEF and each slice's
+``make view-check-top`` compares the functional and capture views and their
+min views at SS and FF with flat timing of both final netlists, the top's SPEF and each slice's
 SPEF on its instance, in the view's mode. It samples ``desc0_valid``,
 ``desc0_data[0]``, ``desc1_data[64]``, ``desc2_data[127]``, ``desc3_valid``,
 ``desc0_ready``, ``desc3_ready``, ``rec_ready``, ``rec_valid``,
@@ -345,21 +383,25 @@ without derate or uncertainty.
   less the data delay plus the hold time.
 * An output's clock-to-output is its arrival after the launching clock edge at
   the mode file's load (4 fF, 8 fF on the record outputs), late and early.
-  The view's table is read at the same load.
+  The view's table is read at the same load, the min view's for the early
+  figure.
 
-The check fails when a view's library name or nominal supply and temperature
-do not match the mode and corner, when an input constraint lies more than
-10 ps from flat timing, when a late clock-to-output lies more than 10 ps below
-or 25 ps above it, when flat timing has a path for which the view has no arc,
-or when the view has an input arc for which flat timing has no path. The
-early clock-to-output has no bound, because no view holds one.
-``make view-check-top-fails`` sees it fail on the slow functional view given
-as the fast one, also with its library renamed, and on a copy with the arcs of
-``tdi`` moved to another pin and the constraints of ``desc0_valid`` set to
-999 ps.
+The check fails when a view's or min view's library name or nominal supply
+and temperature do not match the mode and corner, when the min view differs
+from the view in its pins, arcs or constraints, when an input constraint lies
+more than 10 ps from flat timing, when a late clock-to-output lies more than
+10 ps below or 25 ps above it, when an early clock-to-output lies above flat
+timing or more than 25 ps below it, when flat timing has a path for which a
+view has no arc, or when the view has an input arc for which flat timing has
+no path. ``make view-check-top-fails`` sees it fail on the slow functional
+view given as the fast one, also with its library renamed, on a copy with the
+arcs of ``tdi`` moved to another pin and the constraints of ``desc0_valid``
+set to 999 ps, on the slow functional view given as its min view, also with
+its library renamed, and on a min view with its early tables lowered by
+40 ps.
 
-On the release hand-off of run T23 the functional views pass at SS and FF,
-with 68 rows each, and the capture views fail on ``scan_en`` setup, 2 of 80
+On the release hand-off of run T23, with the min views written afterwards on
+the same layout, the functional views pass at SS and FF, with 68 rows each, and the capture views fail on ``scan_en`` setup, 2 of 80
 rows at SS and 1 of 80 at FF. The same views written on T22's layout gave the
 same figures. The typical views
 are not compared, as our flat timing has no typical corner. No sampled path
@@ -381,10 +423,12 @@ inputs but ``scan_en``      FF      setup and hold          \-          \-      
 ``desc3_ready``             SS      clock-to-output         844.3       841.9       +2.3
 ``scan_out[39]``, capture   SS      clock-to-output         1,157.4     1,156.8     +0.7
 ``rec_data[0]``             FF      clock-to-output         480.0       469.9       +10.1
-``rec_valid``               SS      early clock-to-output   832.3       787.8       +44.5
-``tdo``                     SS      early clock-to-output   598.7       575.4       +23.4
-``desc0_ready``             FF      early clock-to-output   529.7       504.6       +25.2
-``tdo``                     FF      early clock-to-output   376.4       363.4       +13.0
+``rec_valid``               SS      early clock-to-output   786.8       787.8       -1.0
+``desc3_ready``             SS      early clock-to-output   819.2       819.5       -0.3
+``scan_out[39]``, capture   SS      early clock-to-output   1,111.6     1,127.0     -15.3
+``desc0_ready``             FF      early clock-to-output   503.5       504.6       -1.0
+``desc3_ready``             FF      early clock-to-output   503.4       504.1       -0.6
+``scan_out[39]``, capture   FF      early clock-to-output   726.4       734.6       -8.3
 ==========================  ======  ======================  ==========  ==========  ==========
 
 * The input constraints agree within 1 ps, except ``scan_en``'s setup in the
@@ -407,10 +451,12 @@ inputs but ``scan_en``      FF      setup and hold          \-          \-      
   824.7 and 775.6 ps at SS, within 1 ps of flat timing at 4 and 8 fF. A
   functional view written at SS without the mode files' loads came within
   9 ps of flat timing in a trial, but below it, so we keep the loads.
-* The early clock-to-output lies 23 to 45 ps at SS and 13 to 25 ps at FF below
-  the view's one figure. A chip hold check at an output that reads the view
-  is optimistic by that much, so the chip's hold margin at the outputs must
-  cover it, or the check must read the netlists and SPEFs.
+* The min views' early clock-to-output lies 1.0 ps below flat timing on the
+  top's own outputs, which is the guard band, except on ``desc3_ready``
+  (0.3 ps at SS, 0.6 ps at FF). On ``scan_out``, whose early paths pass
+  through the slices' min views, it lies 6.1 to 15.3 ps below. The mode
+  views' one figure lies 23 to 45 ps at SS and 13 to 25 ps at FF above the
+  early arrival, so a chip hold check at an output must read the min views.
 
 Power grid
 ==========

@@ -67,7 +67,7 @@ It checks that the committed bench vectors are what the model writes, runs `sign
 | `make power-peak` | sign-off's power check on the traffic and the MBIST run of each level, and the level's workload against the higher |
 | `make signoff` | every level from a clean build to GDS, then `signoff` and our own checks |
 | `make handoff` | GDS, LEF, Liberty by mode and corner, netlists, SPEF, SDC by mode, pin and chain order in `build/handoff/` |
-| `make view-check-top` | each of the top's functional and capture views against flat timing of the same layout at a sample of ports, at SS and FF |
+| `make view-check-top` | each of the top's functional and capture views and their min views against flat timing of the same layout at a sample of ports, at SS and FF |
 | `make hold-buffers-top` | the top's hold buffers by the endpoints they serve, at FF |
 | `make proof-armed` | the k-induction proof that the top's surviving mutant of the MBIST control changes no output |
 

@@ -152,7 +152,8 @@ handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-p
 signoff: slice-views top
 	$(MAKE) -k signoff-checks
 
-signoff-checks: signoff-slice signoff-top scan-flush-final floorplan-slice floorplan-top floorplan-top-fails floorplan-tree-fails scan-paths scan-paths-top xcheck flat-timing clock-levels macro-power power-peak
+signoff-checks: signoff-slice signoff-top scan-flush-final floorplan-slice floorplan-top floorplan-top-fails floorplan-tree-fails scan-paths scan-paths-top xcheck flat-timing clock-levels macro-power power-peak \
+	slice-boundary slice-boundary-fails
 
 signoff-slice:
 	signoff run signoff/frm_slice.toml

@@ -72,6 +72,16 @@ TOP_VIEW_CORNERS = slow fast typical
 SLICE_VIEW_WRITER = HANDOFF_ODB=$(SLICE_FINAL)/6_final.odb HANDOFF_SPEF=$(SLICE_FINAL)/6_final.spef \
 	HANDOFF_MACRO_LIBS=$(HANDOFF_NLDM)/fakeram_256x128.lib
 
+# EARLY GUARD BANDS
+# Each level's min views are written early by a guard band, in ps. The slice's outputs are timed at lumped
+# loads, where in the top each drives an RC net whose resistance hides part of its capacitance: on run T24,
+# with 1 ps at the top and none in the slice, scan_out[0] came out 1.1 ps after flat timing at SS, although
+# the contract's sharpest clk edge (45 ps, against 54.7 ps at u_slice0) takes about 2.5 ps off it. The top
+# alone sees each slice's clock pin as a lumped capacitance too, which clocked desc2_ready and desc3_ready
+# 0.75 ps later at SS than flat timing on the release 1.0 layout.
+SLICE_EARLY_GUARD_PS = 5
+TOP_EARLY_GUARD_PS = 1
+
 handoff-slice-views:
 	$(call handoff_require,$(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
@@ -79,12 +89,13 @@ handoff-slice-views:
 		for corner in $(TOP_VIEW_CORNERS); do \
 			view=frm_slice_$${mode}_$$corner; \
 			$(SLICE_VIEW_WRITER) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$$view.lib \
+				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_OUT=$(HANDOFF_LOGS)/$${view}_model.lib \
 				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$$view.log $(HANDOFF_SCRIPTS)/views.tcl || exit 1; \
 			$(SLICE_VIEW_WRITER) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_VIEW=$(HANDOFF)/$$view.lib \
-				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib \
-				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_min.log $(HANDOFF_SCRIPTS)/min_view.tcl || exit 1; \
+				HANDOFF_SDC=$(CURDIR)/constraints/frm_slice_$$mode.sdc HANDOFF_VIEW=$(HANDOFF_LOGS)/$${view}_model.lib \
+				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib HANDOFF_OUT_LATE=$(HANDOFF)/$$view.lib \
+				HANDOFF_EARLY_GUARD_PS=$(SLICE_EARLY_GUARD_PS) \
+				$(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_arcs.log $(HANDOFF_SCRIPTS)/output_arcs.tcl || exit 1; \
 		done; \
 	done
 
@@ -100,14 +111,15 @@ handoff-top-views: handoff-slice-views
 			view=gimbal_frm_$${mode}_$$corner; \
 			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 				HANDOFF_MACRO_LIBS="$(HANDOFF)/frm_slice_$${mode}_$$corner.lib $(TOP_MEMORY_LIBS)" \
-				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/$$view.lib \
+				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_OUT=$(HANDOFF_LOGS)/$${view}_model.lib \
 				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$$view.log $(HANDOFF_SCRIPTS)/views.tcl || exit 1; \
 			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MACRO_LIBS="$(TOP_MEMORY_LIBS)" \
 				HANDOFF_MAX_LIBS=$(HANDOFF)/frm_slice_$${mode}_$$corner.lib \
 				HANDOFF_MIN_LIBS=$(HANDOFF)/frm_slice_$${mode}_$${corner}_min.lib \
-				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_VIEW=$(HANDOFF)/$$view.lib \
-				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib \
-				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_min.log $(HANDOFF_SCRIPTS)/min_view.tcl || exit 1; \
+				HANDOFF_SDC=$(CURDIR)/constraints/gimbal_frm_$$mode.sdc HANDOFF_VIEW=$(HANDOFF_LOGS)/$${view}_model.lib \
+				HANDOFF_OUT=$(HANDOFF)/$${view}_min.lib HANDOFF_OUT_LATE=$(HANDOFF)/$$view.lib \
+				HANDOFF_EARLY_GUARD_PS=$(TOP_EARLY_GUARD_PS) \
+				$(TOP_HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/$${view}_arcs.log $(HANDOFF_SCRIPTS)/output_arcs.tcl || exit 1; \
 		done; \
 	done
 

@@ -1,9 +1,14 @@
 source [file dirname [info script]]/liberty.tcl
 read_db $::env(HANDOFF_ODB)
 
-# Each table load takes the SPEF again, so a min view is measured on an extracted layout only.
+# Each table load takes the SPEF again, so the views are measured on an extracted layout only.
 if {$::env(HANDOFF_SPEF) eq ""} {
-  utl::error FLW 1110 "a min view is measured on the layout's SPEF, and none is given"
+  utl::error FLW 1110 "the views are measured on the layout's SPEF, and none is given"
+}
+foreach name {HANDOFF_VIEW HANDOFF_OUT HANDOFF_OUT_LATE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 1110 "$name is not set"
+  }
 }
 read_spef $::env(HANDOFF_SPEF)
 
@@ -13,15 +18,16 @@ source $::env(HANDOFF_SDC)
 
 source [file dirname [info script]]/driver_check.tcl
 
-# CONDITIONS OF THE MAX VIEW
+# CONDITIONS OF THE WRITER
 # write_timing_model sets the derates and the source latencies aside. It also sets the input delays aside,
-# which can reach an output only through a combinational arc, and the max view must have none (checked below).
+# which can reach an output only through a combinational arc, and the writer's model must have none (checked
+# below).
 unset_timing_derate
 if {[regexp -line {^set_clock_latency .*-source} $constraints]} {
   utl::error FLW 1111 "$::env(HANDOFF_SDC) sets a source latency, which write_timing_model sets aside"
 }
 
-# MAX VIEW
+# WRITER'S MODEL
 set name [$design getName]
 set library ${name}_$::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER)
 set stream [open $::env(HANDOFF_VIEW)]
@@ -83,7 +89,7 @@ foreach line $lines {
       if {$label ne $library} {
         utl::error FLW 1118 "$::env(HANDOFF_VIEW) holds library $label, not $library"
       }
-      lset lines $number-1 "library (${library}_min) \{"
+      set library_line $number
     } elseif {$group eq "cell" && $label ne $name} {
       utl::error FLW 1119 "$::env(HANDOFF_VIEW) holds cell $label, not $name"
     } elseif {$group eq "pin"} {
@@ -114,7 +120,7 @@ foreach line $lines {
     } elseif {$parent eq "timing" && $key eq "values"} {
       dict set table line $number
       dict set table count [llength $numbers]
-      dict set table late $numbers
+      dict set table model $numbers
     }
   } else {
     utl::error FLW 1120 "$::env(HANDOFF_VIEW) line $number is not read: $text"
@@ -145,13 +151,15 @@ foreach arc $arcs {
 }
 set loads [lsort -real -unique $loads]
 
-# EARLY ARRIVALS
-# The late view's tables add the driver's delay at a lumped load to the arrival at one load, which lies up to
-# 22 ps above flat timing at the mode file's loads. Each load is therefore timed as it is, on every output at
-# once.
+# ARRIVALS AT EACH LOAD
+# The writer's tables add the driver's delay at a lumped load to the arrival at one load, which lies up to
+# 22 ps above flat timing at the mode file's loads and, with the wire's resistance left out, below the late
+# arrival at large loads. Each load is therefore timed as it is, early and late, on every output at once.
 set start [clock seconds]
 set early [dict create]
+set late [dict create]
 set slews [dict create]
+set late_slews [dict create]
 foreach load $loads {
   set_load $load [all_outputs]
   # A load set after timing has run is timed on the parasitics reduced for the load before it, until the
@@ -161,28 +169,38 @@ foreach load $loads {
   foreach port $ports {
     with_output_to_variable report [list report_arrival -digits 5 [get_ports $port]]
     foreach row [split [string trim $report] \n] {
-      if {![regexp {^(?:\((\S+) ([\^v])\) )?r (\S+):\S+ f (\S+):\S+$} [string trim $row] -> clock edge rise fall]} {
+      if {![regexp {^(?:\((\S+) ([\^v])\) )?r (\S+):(\S+) f (\S+):(\S+)$} [string trim $row] -> clock edge \
+            rise_early rise_late fall_early fall_late]} {
         utl::error FLW 1125 "report_arrival on $port gives a line that is not read: $row"
       }
-      dict set early $port $load "$clock $edge" [dict create rise $rise fall $fall]
+      dict set early $port $load "$clock $edge" [dict create rise $rise_early fall $fall_early]
+      dict set late $port $load "$clock $edge" [dict create rise $rise_late fall $fall_late]
     }
-    dict set slews $port $load [dict create rise [get_property [get_ports $port] slew_min_rise] \
-      fall [get_property [get_ports $port] slew_min_fall]]
+    set object [get_ports $port]
+    dict set slews $port $load [dict create rise [get_property $object slew_min_rise] \
+      fall [get_property $object slew_min_fall]]
+    dict set late_slews $port $load [dict create rise [get_property $object slew_max_rise] \
+      fall [get_property $object slew_max_fall]]
   }
 }
 utl::info FLW 1126 "[llength $ports] outputs timed at [llength $loads] loads in [expr {[clock seconds] - $start}] s"
 
 # GUARD BAND
-# A slice's clock pin loads the top's tree as the lumped capacitance of its view, where flat timing sees the
-# slice's own clock net. On the release 1.0 layout, clkbuf_leaf_1_clk drives u_slice2 and u_slice3 and the
-# branch to their port registers, which the top alone clocked 0.75 ps later at SS (0.39 ps at FF) than flat
-# timing. Every other output of the top lay at or below flat timing. A level that holds blocks by their views
-# is therefore written 1 ps early.
-set guard_band [expr {[info exists ::env(HANDOFF_MIN_LIBS)] ? 1.0 : 0.0}]
+# The early tables are written this much early, in ps. The hand-off gives each level its own figure.
+if {![info exists ::env(HANDOFF_EARLY_GUARD_PS)] || ![string is double -strict $::env(HANDOFF_EARLY_GUARD_PS)]
+    || $::env(HANDOFF_EARLY_GUARD_PS) < 0} {
+  utl::error FLW 1132 "HANDOFF_EARLY_GUARD_PS must give the early guard band in ps"
+}
+set guard_band $::env(HANDOFF_EARLY_GUARD_PS)
 
-# MIN VIEW
+# MIN AND MAX VIEWS
+# The min view takes the early arrivals and transitions, less the guard band, and the max view the late ones,
+# in place of the writer's tables. Each keeps the writer's input checks and clock tree arcs.
 set transitions {cell_rise rise cell_fall fall rise_transition rise fall_transition fall}
-set above {0.0 {}}
+set min_lines $lines
+set max_lines $lines
+lset min_lines $library_line-1 "library (${library}_min) \{"
+set below {0.0 {}}
 foreach arc $arcs {
   set pin [dict get $arc pin]
   set related [dict get $arc related]
@@ -196,38 +214,49 @@ foreach arc $arcs {
   foreach table [dict get $arc tables] {
     set kind [dict get $table kind]
     set transition [dict get $transitions $kind]
-    set values {}
-    foreach index [dict get $table index] late [dict get $table late] {
+    set min_values {}
+    set max_values {}
+    foreach index [dict get $table index] model [dict get $table model] {
       set load [expr {double($index)}]
       if {[string match cell_* $kind]} {
         if {![dict exists $early $pin $load $label]
-            || [set arrival [dict get $early $pin $load $label $transition]] eq "---"} {
-          utl::error FLW 1128 "$pin has no early $transition arrival from $label at $load fF"
+            || [set early_arrival [dict get $early $pin $load $label $transition]] eq "---"
+            || [set late_arrival [dict get $late $pin $load $label $transition]] eq "---"} {
+          utl::error FLW 1128 "$pin has no $transition arrival from $label at $load fF"
         }
-        set value [expr {$arrival - $edge_time - $guard_band}]
-        if {$value - $late > [lindex $above 0]} {
-          set above [list [expr {$value - $late}] "$pin $transition at $load fF"]
+        set min_value [expr {$early_arrival - $edge_time - $guard_band}]
+        set max_value [expr {$late_arrival - $edge_time}]
+        if {$min_value > $max_value} {
+          utl::error FLW 1129 "$pin: the early $transition arrival from $label at $load fF lies after the late one"
+        }
+        if {$model - $max_value < [lindex $below 0]} {
+          set below [list [expr {$model - $max_value}] "$pin $transition at $load fF"]
         }
       } else {
-        set value [dict get $slews $pin $load $transition]
+        set min_value [dict get $slews $pin $load $transition]
+        set max_value [dict get $late_slews $pin $load $transition]
       }
-      lappend values [format %.5f $value]
+      lappend min_values [format %.5f $min_value]
+      lappend max_values [format %.5f $max_value]
     }
     set line [lindex $lines [dict get $table line]-1]
     set indent [string range $line 0 [string first values $line]-1]
-    lset lines [dict get $table line]-1 "${indent}values(\"[join $values ,]\");"
+    lset min_lines [dict get $table line]-1 "${indent}values(\"[join $min_values ,]\");"
+    lset max_lines [dict get $table line]-1 "${indent}values(\"[join $max_values ,]\");"
   }
 }
 
-# The late view adds the driver's delay at a lumped load and leaves out the resistance of the wire to the
-# port, so at loads far above the mode file's its figure can lie below the early one measured here.
-if {[lindex $above 0] > 0} {
-  utl::warn FLW 1129 "the early clock-to-output lies up to [format %.1f [lindex $above 0]] ps above the late\
-    view's ([lindex $above 1])"
+# The writer adds the driver's delay at a lumped load and leaves out the resistance of the wire to the port,
+# so at loads far above the mode file's its own figure lies below the late arrival.
+if {[lindex $below 0] < 0} {
+  utl::info FLW 1131 "the writer's clock-to-output lay up to [format %.1f [expr {-[lindex $below 0]}]] ps below\
+    the late arrival ([lindex $below 1])"
 }
 
-set stream [open $::env(HANDOFF_OUT) w]
-puts -nonewline $stream [join $lines \n]
-close $stream
-utl::info FLW 1130 "${library}_min: early clock-to-output of [llength $arcs] arcs on [llength $ports] outputs,\
-  [format %.1f $guard_band] ps of guard band"
+foreach {path text} [list $::env(HANDOFF_OUT) $min_lines $::env(HANDOFF_OUT_LATE) $max_lines] {
+  set stream [open $path w]
+  puts -nonewline $stream [join $text \n]
+  close $stream
+}
+utl::info FLW 1130 "$library and ${library}_min: late and early clock-to-output of [llength $arcs] arcs on\
+  [llength $ports] outputs, [format %.1f $guard_band] ps of guard band on the early"

@@ -28,47 +28,48 @@ Target              Work                                         Output
 ``make handoff``    both levels, then every file listed below    ``build/handoff/``
 ==================  ===========================================  ======================
 
-``build/handoff/`` holds the following files. Every file comes from the
-release rebuild, built by commit 169351a: the slice's from run S09 and the
-top's from run T23. The abstracts, the Liberty views, the mode files, the pin
-files and the chain order are written from those databases by the hand-off
-scripts of release 1.0 (commit 311defd), and the min views on the same
-databases by the min view writer that came after it. Files marked as an
-estimate hold arcs through the memories, whose models have a typical view
-only.
+``build/handoff/`` holds the following files. The figures in this note come
+from the files of runs S10 and T24. T24 is the top of the release rebuild
+(run T23, commit 169351a) with the sixth ECO round added on its routed
+database, and S10 is the slice's sign-off run again on the slice of the same
+rebuild (run S09). Their views are written by the hand-off scripts of the
+commit that T24's record names. Release 1.0 (commit 311defd) handed off the
+views of S09 and T23 without min views, and release 1.1 will rebuild these
+files from one commit. Files marked as an estimate hold arcs through the
+memories, whose models have a typical view only.
 
 ============================================  ================================================  =========
 File                                          Contents                                          Run
 ============================================  ================================================  =========
-``gimbal_frm.gds``                            top layout with the four slices merged in         T23
+``gimbal_frm.gds``                            top layout with the four slices merged in         T24
 ``frm_slice.gds``                             slice layout, its via cells renamed with the      S09
                                               prefix ``frm_slice_``
-``gimbal_frm.lef``                            abstract of the top                               T23
+``gimbal_frm.lef``                            abstract of the top                               T24
 ``frm_slice.lef``                             abstract of the slice                             S09
-``gimbal_frm_func_slow.lib`` and the          timing models of the top in the functional mode,  T23
-``typical`` and ``fast`` views                one per corner (estimate)
-``gimbal_frm_capture_slow.lib`` and the       timing models of the top in scan capture, which   T23
+``gimbal_frm_func_slow.lib`` and the          max views of the top in the functional mode, one  T24
+``typical`` and ``fast`` views                per corner (estimate)
+``gimbal_frm_capture_slow.lib`` and the       max views of the top in scan capture, which       T24
 ``typical`` and ``fast`` views                serve shift too (estimate)
-``frm_slice_func_slow.lib``,                  timing models of the slice in each of those       S09
-``frm_slice_capture_slow.lib`` and their      modes, from which the top's are written
-``typical`` and ``fast`` views                (estimate)
+``frm_slice_func_slow.lib``,                  max views of the slice in each of those modes, at S09
+``frm_slice_capture_slow.lib`` and their      the slice boundary contract, from which the top's
+``typical`` and ``fast`` views                are written (estimate)
 ``frm_slice_slow.lib`` and the ``typical``    timing models of the slice from its flow SDC, on  S09
 and ``fast`` views                            which the top was built (estimate)
-``gimbal_frm_func_slow_min.lib`` and a        min view beside each mode view above, with the    T23, S09
-``_min.lib`` beside every other mode view     early clock-to-output for hold (estimate)
-``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T23
+``gimbal_frm_func_slow_min.lib`` and a        min view beside each max view above, with the     T24, S09
+``_min.lib`` beside every other max view      early clock-to-output for hold (estimate)
+``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T24
                                               slices as ``frm_slice`` instances
 ``frm_slice.v``                               routed slice netlist, scan stitched               S09
-``gimbal_frm.spef``, ``frm_slice.spef``       parasitics of each level from its final routing   T23, S09
-``gimbal_frm_func.sdc``,                      constraints of the four modes, with each          T23
+``gimbal_frm.spef``, ``frm_slice.spef``       parasitics of each level from its final routing   T24, S09
+``gimbal_frm_func.sdc``,                      constraints of the four modes, with each          T24
 ``gimbal_frm_bist.sdc``,                      reference register of the final layout
 ``gimbal_frm_shift.sdc``,
 ``gimbal_frm_capture.sdc``
-``gimbal_frm_pins.txt``,                      pin order of each level with edge, layer and      T23, S09
+``gimbal_frm_pins.txt``,                      pin order of each level with edge, layer and      T24, S09
 ``frm_slice_pins.txt``                        position
-``gimbal_frm_chain_order.txt``                the 40 chains of the whole block, traced through  T23, S09
+``gimbal_frm_chain_order.txt``                the 40 chains of the whole block, traced through  T24, S09
                                               both final databases
-``gimbal_frm_scan_chains.txt``,               scan chain order of each level as the flow        T23, S09
+``gimbal_frm_scan_chains.txt``,               scan chain order of each level as the flow        T24, S09
 ``frm_slice_scan_chains.txt``                 stitched it at placement
 ============================================  ================================================  =========
 
@@ -267,25 +268,27 @@ balance with the block's registers, as the top's tree does for the slices.
 Timing views
 ============
 
-Each view of the top is written by OpenSTA's ``write_timing_model`` from the
-top's final database and parasitics, with each slice timed by its own view of
-the same corner. One openroad run writes one view from one mode file, and the
-view's library and file name carry the mode and the corner (library
-``gimbal_frm_func_slow`` in ``gimbal_frm_func_slow.lib``). Each view's log in
-``build/handoff_logs/`` names the ports that the mode leaves without arcs.
+The top has a max view and a min view for each mode and corner. The chip reads
+the pair as one model, the max view for setup and the min view for hold (in
+OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
 
-Views by mode
--------------
+==========================  ==========  =======  ==================================  ======================================
+Chip mode                   ``clk``     Corner   Setup (max view)                    Hold (min view)
+==========================  ==========  =======  ==================================  ======================================
+mission mode and MBIST      0.840 ns    SS       ``gimbal_frm_func_slow.lib``        ``gimbal_frm_func_slow_min.lib``
+mission mode and MBIST      0.840 ns    TT       ``gimbal_frm_func_typical.lib``     ``gimbal_frm_func_typical_min.lib``
+mission mode and MBIST      0.840 ns    FF       ``gimbal_frm_func_fast.lib``        ``gimbal_frm_func_fast_min.lib``
+scan shift and capture      10 ns       SS       ``gimbal_frm_capture_slow.lib``     ``gimbal_frm_capture_slow_min.lib``
+scan shift and capture      10 ns       TT       ``gimbal_frm_capture_typical.lib``  ``gimbal_frm_capture_typical_min.lib``
+scan shift and capture      10 ns       FF       ``gimbal_frm_capture_fast.lib``     ``gimbal_frm_capture_fast_min.lib``
+sign-off of the chip        all modes   all      the four mode files on both         the same
+                                                 netlists and both SPEFs
+==========================  ==========  =======  ==================================  ======================================
 
-========================  ==========  ===============================================
-Chip mode                 ``clk``     Block timing
-========================  ==========  ===============================================
-mission mode              0.840 ns    ``gimbal_frm_func_*.lib``
-MBIST                     0.840 ns    ``gimbal_frm_func_*.lib``
-scan shift and capture    10 ns       ``gimbal_frm_capture_*.lib``
-sign-off of the chip      all modes   the four mode files on both netlists and
-                                      both SPEFs
-========================  ==========  ===============================================
+A view's library and file name carry its mode and corner, and a min view adds
+``_min`` (library ``gimbal_frm_func_slow_min`` in
+``gimbal_frm_func_slow_min.lib``). Each view's log in ``build/handoff_logs/``
+names the ports that the mode leaves without arcs.
 
 * The ``bist`` mode file holds the same constraints as ``func``, so the
   functional views serve MBIST too.
@@ -299,22 +302,41 @@ sign-off of the chip      all modes   the four mode files on both netlists and
   of the 40 ``scan_in`` ports. With ``scan_en`` free, the capture views time
   the paths from ``scan_in`` to the SI pins and from the last flops to
   ``scan_out`` at the same 10 ns.
-* The top's views read the slice's views of the same mode and corner, which
-  the hand-off writes from the slice's own mode files.
 * The views are models of the layout. Sign-off-quality chip timing reads the
   block's netlists and SPEFs with the mode files, as our flat timing does,
   and the differences below show what the views leave out.
 
-Each view holds the following arcs.
+How the views are written
+-------------------------
 
-* Setup and hold of each timed input against its clock pin, as scalars. They
-  include the delay of the ``BUFx2_ASAP7_75t_R`` that the mode files put on
-  every input, driving the block's own input net.
-* The late clock-to-output of each output, as a table over the load. The
-  early one is in the min view (see Min views).
-* The insertion delays of ``clk`` and ``tck``. The clock ports are undriven
-  while a view is written, because the writer would add a driving cell's
-  delay to every arc.
+OpenSTA's ``write_timing_model`` writes a model of the top from its final
+database and parasitics, in one openroad run for each mode file and corner,
+with each slice timed by its own views of the same mode and corner. A second
+run of its own then times every clocked output of that model on the same
+layout, early and late, and writes the max view and the min view.
+
+* Setup and hold of each timed input against its clock pin come from the
+  model, as scalars, and both views hold the same figures. They include the
+  delay of the ``BUFx2_ASAP7_75t_R`` that the mode files put on every input,
+  driving the block's own input net.
+* Each clocked output's clock-to-output and transition are timed at every
+  load of the table's axis (1.44 to 92.16 fF), late for the max view and
+  early for the min view. The model's own tables add the driver's delay at a
+  lumped load to the arrival at one load. They lay up to 22 ps above flat
+  timing at the mode files' loads, and up to 22 ps below the late arrival at
+  92 fF (``rec_data[42]`` at FF), because they leave out the resistance of the
+  wire to the port.
+* The SPEF is read again after each load, because OpenSTA times a load set
+  after timing has run on the parasitics reduced for the load before it.
+  Without that, the slice's ``evt_valid`` arrived 227 ps early at 92 fF at FF.
+* The min view's early tables are written 1 ps early. The top alone sees each
+  slice's clock pin as the lumped capacitance of its view, and the clock
+  buffer that drives ``u_slice2``, ``u_slice3`` and their port registers then
+  clocked ``desc2_ready`` and ``desc3_ready`` 0.75 ps later at SS (0.39 ps at
+  FF) than flat timing on the release 1.0 layout.
+* The insertion delays of ``clk`` and ``tck`` come from the model. The clock
+  ports are undriven while the model is written, because the writer would
+  add a driving cell's delay to every arc.
 * No derate and no uncertainty. The writer sets the mode file's 5% derates
   aside, so the chip applies its own. On run T22 in ``func`` at SS the
   block's derate adds 34 to 46 ps to the input constraints and 29 to 42 ps to
@@ -322,7 +344,7 @@ Each view holds the following arcs.
   off the early one.
 
 The writer honours case analysis and exceptions in the setup and hold arcs,
-but takes clock-to-output from arrivals alone.
+but clock-to-output comes from arrivals alone.
 
 * ``scan_mode`` has no arcs in any view, nor ``scan_en`` and ``scan_in`` in
   the functional views, where the paths to SI pins are false.
@@ -331,132 +353,108 @@ but takes clock-to-output from arrivals alone.
 * ``rst_n`` has a setup arc only and ``trst_n`` setup arcs only, as the mode
   files check no hold on either.
 
-Min views
----------
+Slice views
+-----------
 
-``write_timing_model`` writes the late clock-to-output alone, so each mode
-view has a min view beside it, written from it in a run of its own
-(``gimbal_frm_func_slow_min.lib``, library ``gimbal_frm_func_slow_min``). The
-chip reads the pair as one model, the mode view by ``read_liberty -max`` and
-the min view by ``read_liberty -min``.
+The top's views read the slice's views of the same mode and corner, which the
+hand-off writes from the slice's own mode files in the same two steps. The
+slice's early tables are written 5 ps early, because its outputs are timed at
+lumped loads, where in the top each drives an RC net. Its inputs and ``clk``
+are given the edges of the slice boundary contract (the Gimbal-FRM
+specification, section Slice boundary), setup at the slowest edge of each
+group and hold at the fastest, in place of a driving cell and an ideal
+clock. The top keeps every slice input within the contract at every corner,
+which ``make slice-boundary`` checks on the final top.
 
-* The min view holds the same cell, pins, setup and hold constraints and
-  clock insertion delays as its mode view.
-* Each clocked output arc holds the early clock-to-output and the early
-  transition at the port, timed on the final layout at every load of the
-  table's axis, in the mode file with the clock ports undriven and without
-  derates, as the mode view is written. The SPEF is read again after each
-  load, because OpenSTA times a load set after timing has run on the
-  parasitics reduced for the load before it. Without that, the slice's
-  ``evt_valid`` arrived 227 ps early at 92 fF at FF.
-* The top's min views time each slice by its mode view on late paths and its
-  min view on early ones, so the early figures of ``scan_out`` come from the
-  slices' early arcs.
-* The top's min views are written 1 ps early. The top alone sees each slice's
-  clock pin as the lumped capacitance of its view, and the clock buffer that
-  drives ``u_slice2``, ``u_slice3`` and their port registers then clocked
-  ``desc2_ready`` and ``desc3_ready`` 0.75 ps later at SS (0.39 ps at FF) than
-  flat timing. Every other output lay at or below flat timing.
-* The mode views add the driver's delay at a lumped load and leave out the
-  resistance of the wire to the port. Far above the mode files' loads, their
-  late figure can therefore lie below the early one. At 92 fF the slice's
-  ``evt_valid`` arrives up to 183 ps later than its mode view gives, and the
-  top's ``rec_data[42]`` up to 11.6 ps at FF. At loads near 4 and 8 fF, as
-  below, the mode views lie above flat timing. A chip that loads an output
-  far more must time it from the netlists and SPEFs.
+* ``scan_en`` enters the slices, and the slices' chain ends leave through
+  ``scan_out``, so only those ports of the top's views take arcs of the
+  slice's views.
+* The slices' ``clk`` pins see 54.7 to 93.1 ps at SS. The views take the
+  clock's latency at the contract's ends, 45 ps for the early figures and
+  105 ps for the late ones, so the late clock-to-output of ``scan_out`` lies
+  up to 11.3 ps above flat timing.
+* The slice's views of its flow SDC, on which the top was built, keep a
+  ``BUFx2_ASAP7_75t_R`` on every input and an ideal clock, and the model's
+  own clock-to-output tables. The top's sign-off reads them. Our flat timing
+  of both levels covers what they leave out.
 
 Views against flat timing
 -------------------------
 
 ``make view-check-top`` compares the functional and capture views and their
-min views at SS and FF with flat timing of both final netlists, the top's SPEF and each slice's
-SPEF on its instance, in the view's mode. It samples ``desc0_valid``,
-``desc0_data[0]``, ``desc1_data[64]``, ``desc2_data[127]``, ``desc3_valid``,
-``desc0_ready``, ``desc3_ready``, ``rec_ready``, ``rec_valid``,
-``rec_data[0]``, ``rec_data[63]``, ``scan_in[0]``, ``scan_in[4]``,
-``scan_in[39]``, ``scan_en``, ``scan_out[0]``, ``scan_out[39]``, ``tms``,
-``tdi`` and ``tdo``. The flat figures are taken as the writer takes its own,
-without derate or uncertainty.
+min views at SS and FF with flat timing of both final netlists, the top's SPEF
+and each slice's SPEF on its instance, in the view's mode. It samples
+``desc0_valid``, ``desc0_data[0]``, ``desc1_data[64]``, ``desc2_data[127]``,
+``desc3_valid``, ``desc0_ready``, ``desc3_ready``, ``rec_ready``,
+``rec_valid``, ``rec_data[0]``, ``rec_data[63]``, ``scan_in[0]``,
+``scan_in[4]``, ``scan_in[39]``, ``scan_en``, ``scan_out[0]``,
+``scan_out[39]``, ``tms``, ``tdi`` and ``tdo``. The flat figures are taken as
+the writer takes its own, without derate or uncertainty.
 
 * An input's setup is the data delay from the port on the worst path, less
   the capture clock's latency, plus the flop's setup time. Hold is the latency
   less the data delay plus the hold time.
 * An output's clock-to-output is its arrival after the launching clock edge at
   the mode file's load (4 fF, 8 fF on the record outputs), late and early.
-  The view's table is read at the same load, the min view's for the early
-  figure.
+  The max view's table is read at the same load for the late figure, the min
+  view's for the early one.
 
 The check fails when a view's or min view's library name or nominal supply
 and temperature do not match the mode and corner, when the min view differs
-from the view in its pins, arcs or constraints, when an input constraint lies
-more than 10 ps from flat timing, when a late clock-to-output lies more than
-10 ps below or 25 ps above it, when an early clock-to-output lies above flat
-timing or more than 25 ps below it, when flat timing has a path for which a
-view has no arc, or when the view has an input arc for which flat timing has
-no path. ``make view-check-top-fails`` sees it fail on the slow functional
-view given as the fast one, also with its library renamed, on a copy with the
-arcs of ``tdi`` moved to another pin and the constraints of ``desc0_valid``
-set to 999 ps, on the slow functional view given as its min view, also with
-its library renamed, and on a min view with its early tables lowered by
-40 ps.
+from the max view in its pins, arcs or constraints, when an input constraint
+lies more than 10 ps from flat timing, when a late clock-to-output lies more
+than 10 ps below or 25 ps above it, when an early clock-to-output lies above
+flat timing or more than 25 ps below it, when flat timing has a path for
+which a view has no arc, or when the view has an input arc for which flat
+timing has no path. ``make view-check-top-fails`` sees it fail on the slow
+functional view given as the fast one, also with its library renamed, on a
+copy with the arcs of ``tdi`` moved to another pin and the constraints of
+``desc0_valid`` set to 999 ps, on the slow functional max view given as its
+min view, also with its library renamed, and on a min view with its early
+tables lowered by 40 ps.
 
-On the release hand-off of run T23, with the min views written afterwards on
-the same layout, the functional views pass at SS and FF, with 68 rows each, and the capture views fail on ``scan_en`` setup, 2 of 80
-rows at SS and 1 of 80 at FF. The same views written on T22's layout gave the
-same figures. The typical views
-are not compared, as our flat timing has no typical corner. No sampled path
-starts or ends at a memory, so no figure below rests on the typical-only
-memory models. The difference is the view less flat timing.
+On run T24 every view passes at SS and FF, with 68 rows in each functional
+view and 80 in each capture view. The typical views are not compared, as our
+flat timing has no typical corner. No sampled path starts or ends at a
+memory, so no figure below rests on the typical-only memory models. The
+difference is the view less flat timing.
 
 ==========================  ======  ======================  ==========  ==========  ==========
 Ports                       Corner  Check                   View, ps    Flat, ps    Difference
 ==========================  ======  ======================  ==========  ==========  ==========
 inputs but ``scan_en``      SS      setup and hold          \-          \-          -1.0 to +0.4
 inputs but ``scan_en``      FF      setup and hold          \-          \-          -0.5 to +0.3
-``scan_en``, capture        SS      setup, fall             772.7       790.8       -18.1
-``scan_en``, capture        SS      setup, rise             786.3       803.3       -17.0
-``scan_en``, capture        FF      setup, fall             466.1       480.7       -14.5
-``scan_en``, capture        FF      setup, rise             414.1       422.6       -8.5
-``scan_en``, capture        SS, FF  hold                    \-          \-          -0.2 to -0.1
-``rec_data[0]``             SS      clock-to-output         798.3       776.2       +22.1
-``tdo``                     SS      clock-to-output         597.6       587.0       +10.5
-``desc3_ready``             SS      clock-to-output         844.3       841.9       +2.3
-``scan_out[39]``, capture   SS      clock-to-output         1,157.4     1,156.8     +0.7
-``rec_data[0]``             FF      clock-to-output         480.0       469.9       +10.1
-``rec_valid``               SS      early clock-to-output   786.8       787.8       -1.0
-``desc3_ready``             SS      early clock-to-output   819.2       819.5       -0.3
-``scan_out[39]``, capture   SS      early clock-to-output   1,111.6     1,127.0     -15.3
-``desc0_ready``             FF      early clock-to-output   503.5       504.6       -1.0
-``desc3_ready``             FF      early clock-to-output   503.4       504.1       -0.6
-``scan_out[39]``, capture   FF      early clock-to-output   726.4       734.6       -8.3
+``scan_en``, capture        SS      setup, rise             829.2       824.3       +4.9
+``scan_en``, capture        FF      setup, rise             442.3       440.2       +2.1
+``scan_en``, capture        SS, FF  hold                    \-          \-          -0.0 to +0.0
+top outputs                 SS, FF  clock-to-output         \-          \-          -0.0 to +0.3
+``scan_out[0]``, capture    SS      clock-to-output         772.2       760.8       +11.3
+``scan_out[39]``, capture   SS      clock-to-output         1,145.0     1,136.9     +8.1
+``scan_out[0]``, capture    FF      clock-to-output         494.5       487.7       +6.9
+top outputs                 SS, FF  early clock-to-output   \-          \-          -1.0 to -0.3
+``scan_out[0]``, capture    SS      early clock-to-output   733.2       737.2       -3.9
+``scan_out[39]``, capture   SS      early clock-to-output   1,119.4     1,127.1     -7.8
+``scan_out[0]``, capture    FF      early clock-to-output   470.0       475.1       -5.0
+``scan_out[39]``, capture   FF      early clock-to-output   727.6       734.8       -7.2
 ==========================  ======  ======================  ==========  ==========  ==========
 
-* The input constraints agree within 1 ps, except ``scan_en``'s setup in the
-  capture views, which is up to 18.1 ps short of flat timing at SS and
-  14.5 ps at FF. Its worst path ends inside a slice, whose view holds setup
-  as a scalar, written with a ``BUFx2`` driving ``scan_en`` (15.9 ps of
-  transition) and an ideal clock. In the top, the slice's ``scan_en`` pin
-  sees 171.6 ps of transition at SS and its ``clk`` pin 62.3 ps, which make
-  the path in the slice 15 ps longer. Written again with those transitions,
-  the slice's arc brings the top's view within 2 ps of flat timing. One
-  slice view serves four instances with different transitions, so the views
-  are not written that way. The chip must allow 20 ps more setup on
-  ``scan_en`` in capture than the view gives, which 4 ns of budget at 10 ns
-  covers. The check fails here, and the miss is listed in the project's
-  open items.
-* The late clock-to-output lies up to 22 ps above flat timing, which errs on
-  the safe side for the chip's setup. Each table starts from the arrival at
-  the mode file's own load and adds the driver's delay for the chip's load on
-  top. Read at no load, the tables of ``desc0_ready`` and ``rec_data[0]`` give
-  824.7 and 775.6 ps at SS, within 1 ps of flat timing at 4 and 8 fF. A
-  functional view written at SS without the mode files' loads came within
-  9 ps of flat timing in a trial, but below it, so we keep the loads.
-* The min views' early clock-to-output lies 1.0 ps below flat timing on the
-  top's own outputs, which is the guard band, except on ``desc3_ready``
-  (0.3 ps at SS, 0.6 ps at FF). On ``scan_out``, whose early paths pass
-  through the slices' min views, it lies 6.1 to 15.3 ps below. The mode
-  views' one figure lies 23 to 45 ps at SS and 13 to 25 ps at FF above the
-  early arrival, so a chip hold check at an output must read the min views.
+* Top outputs are ``desc0_ready``, ``desc3_ready``, ``rec_valid``,
+  ``rec_data[0]``, ``rec_data[63]`` and ``tdo``. Their late clock-to-output
+  lies within 0.3 ps of flat timing, and their early one 1 ps below it, the
+  guard band, or 0.3 to 0.6 ps on ``desc3_ready``.
+* ``scan_en``'s setup in the capture views lies 4.9 ps above flat timing at
+  SS. On the release 1.0 layout it lay 18.1 ps below, because the slice's
+  view was written with a ``BUFx2_ASAP7_75t_R`` on ``scan_en`` (15.9 ps) and
+  an ideal clock, where the top gave the slices 44 to 171 ps. Since run T24 a
+  buffer beside each slice's pin gives 15 to 23 ps, and the slice's views
+  take the contract's edges.
+* ``scan_out`` passes through the slices, whose views take the clock at the
+  contract's ends, so its late figure lies up to 11.3 ps above flat timing
+  and its early figure 3.9 to 7.8 ps below.
+* At loads far above the mode files', a chip that must time an output exactly
+  reads the netlists and SPEFs. The views' tables come from the same timer at
+  every load, so they hold at any load that the chip's own wire presents as a
+  lumped capacitance.
 
 Power grid
 ==========

@@ -44,6 +44,8 @@ T21   top        b8386c5  GDS, timing     +2.6 (so)    0         -0.4 (so)   0  
 T22   top        de73964  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
 S09   frm_slice  169351a  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
 T23   top        169351a  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
+S10   frm_slice  c9b5290  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T24   top        ef75ce7  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    \-
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -94,5 +96,11 @@ S09 and T23 are the release rebuild, one ``make signoff`` from an empty
 build folder on 169351a. They repeat S07's and T22's layouts exactly, and
 the top's run ends SIGNOFF OPEN on its outline goal alone. Their record is
 "S09 and T23: the release rebuild".
+S10 is the slice's whole sign-off run again on S09's layout, with the mode
+files of c9b5290 that write the slice's views at the slice boundary contract.
+T24 is the sixth ECO round of ef75ce7 on T23's final database, which drives
+each slice's ``scan_en`` pin from a buffer of its own, with a whole sign-off
+run. Neither was built from an empty build folder. Their record is "S10 and
+T24: the slice boundary and the min views".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -858,6 +858,12 @@ scan in      ``scan_in``                                 8 to 245    5 to 175   
   slice's ``scan_en`` pin from its own ``BUFx4_ASAP7_75t_L`` beside the pin,
   which gives 15 to 23 ps at SS on run T24, and the contract holds it to
   30 ps.
+* The top's constraints bound no slice pin's transition. OpenSTA takes
+  ``set_max_transition`` on the design, clocks and ports only, and stops on
+  a pin with "unsupported object type Pin" (error 100), so a bound on the
+  slices' ``scan_en`` pins would have to cover every net of the top. The
+  drivers beside the pins hold the edge, and ``make slice-boundary`` fails
+  the top on any slice pin outside the contract.
 * ``cfg_port`` is tied at each slice and never switches, so no edge applies.
 
 Sign-off wants a driving cell on every input, so the slice's own sign-off

@@ -28,48 +28,45 @@ Target              Work                                         Output
 ``make handoff``    both levels, then every file listed below    ``build/handoff/``
 ==================  ===========================================  ======================
 
-``build/handoff/`` holds the following files. The figures in this note come
-from the files of runs S10 and T24. T24 is the top of the release rebuild
-(run T23, commit 169351a) with the sixth ECO round added on its routed
-database, and S10 is the slice's sign-off run again on the slice of the same
-rebuild (run S09). Their views are written by the hand-off scripts of the
-commit that T24's record names. Release 1.0 (commit 311defd) handed off the
-views of S09 and T23 without min views, and release 1.1 will rebuild these
-files from one commit. Files marked as an estimate hold arcs through the
+``build/handoff/`` holds the following files. Every file comes from the
+release 1.1 rebuild, ``make signoff`` and then ``make handoff`` from an empty
+build folder on commit c0051bf: the slice's from run S11 and the top's from
+run T25. Release 1.0 (commit 311defd) handed off the files of runs S11 and
+T23, without min views. Files marked as an estimate hold arcs through the
 memories, whose models have a typical view only.
 
 ============================================  ================================================  =========
 File                                          Contents                                          Run
 ============================================  ================================================  =========
-``gimbal_frm.gds``                            top layout with the four slices merged in         T24
-``frm_slice.gds``                             slice layout, its via cells renamed with the      S09
+``gimbal_frm.gds``                            top layout with the four slices merged in         T25
+``frm_slice.gds``                             slice layout, its via cells renamed with the      S11
                                               prefix ``frm_slice_``
-``gimbal_frm.lef``                            abstract of the top                               T24
-``frm_slice.lef``                             abstract of the slice                             S09
-``gimbal_frm_func_slow.lib`` and the          max views of the top in the functional mode, one  T24
+``gimbal_frm.lef``                            abstract of the top                               T25
+``frm_slice.lef``                             abstract of the slice                             S11
+``gimbal_frm_func_slow.lib`` and the          max views of the top in the functional mode, one  T25
 ``typical`` and ``fast`` views                per corner (estimate)
-``gimbal_frm_capture_slow.lib`` and the       max views of the top in scan capture, which       T24
+``gimbal_frm_capture_slow.lib`` and the       max views of the top in scan capture, which       T25
 ``typical`` and ``fast`` views                serve shift too (estimate)
-``frm_slice_func_slow.lib``,                  max views of the slice in each of those modes, at S09
+``frm_slice_func_slow.lib``,                  max views of the slice in each of those modes, at S11
 ``frm_slice_capture_slow.lib`` and their      the slice boundary contract, from which the top's
 ``typical`` and ``fast`` views                are written (estimate)
-``frm_slice_slow.lib`` and the ``typical``    timing models of the slice from its flow SDC, on  S09
+``frm_slice_slow.lib`` and the ``typical``    timing models of the slice from its flow SDC, on  S11
 and ``fast`` views                            which the top was built (estimate)
-``gimbal_frm_func_slow_min.lib`` and a        min view beside each max view above, with the     T24, S09
+``gimbal_frm_func_slow_min.lib`` and a        min view beside each max view above, with the     T25, S11
 ``_min.lib`` beside every other max view      early clock-to-output for hold (estimate)
-``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T24
+``gimbal_frm.v``                              routed top netlist, scan stitched, with the       T25
                                               slices as ``frm_slice`` instances
-``frm_slice.v``                               routed slice netlist, scan stitched               S09
-``gimbal_frm.spef``, ``frm_slice.spef``       parasitics of each level from its final routing   T24, S09
-``gimbal_frm_func.sdc``,                      constraints of the four modes, with each          T24
+``frm_slice.v``                               routed slice netlist, scan stitched               S11
+``gimbal_frm.spef``, ``frm_slice.spef``       parasitics of each level from its final routing   T25, S11
+``gimbal_frm_func.sdc``,                      constraints of the four modes, with each          T25
 ``gimbal_frm_bist.sdc``,                      reference register of the final layout
 ``gimbal_frm_shift.sdc``,
 ``gimbal_frm_capture.sdc``
-``gimbal_frm_pins.txt``,                      pin order of each level with edge, layer and      T24, S09
+``gimbal_frm_pins.txt``,                      pin order of each level with edge, layer and      T25, S11
 ``frm_slice_pins.txt``                        position
-``gimbal_frm_chain_order.txt``                the 40 chains of the whole block, traced through  T24, S09
+``gimbal_frm_chain_order.txt``                the 40 chains of the whole block, traced through  T25, S11
                                               both final databases
-``gimbal_frm_scan_chains.txt``,               scan chain order of each level as the flow        T24, S09
+``gimbal_frm_scan_chains.txt``,               scan chain order of each level as the flow        T25, S11
 ``frm_slice_scan_chains.txt``                 stitched it at placement
 ============================================  ================================================  =========
 
@@ -117,7 +114,7 @@ section says why).
   left beside the slices and memories at 50% utilization.
 
 With the slice of run S05 (79.974 x 120.150 um) the top of run T06 comes out
-as below, and the released top of run T23 keeps this floorplan. The figures
+as below, and the released tops of runs T23 and T25 keep this floorplan. The figures
 move with the slice's height.
 
 =================================================  ==========================
@@ -413,8 +410,8 @@ copy with the arcs of ``tdi`` moved to another pin and the constraints of
 min view, also with its library renamed, and on a min view with its early
 tables lowered by 40 ps.
 
-On run T24 every view passes at SS and FF, with 68 rows in each functional
-view and 80 in each capture view. The typical views are not compared, as our
+On run T25, release 1.1's top, every view passes at SS and FF, with 68 rows
+in each functional view and 80 in each capture view, as on run T24. The typical views are not compared, as our
 flat timing has no typical corner. No sampled path starts or ends at a
 memory, so no figure below rests on the typical-only memory models. The
 difference is the view less flat timing.
@@ -445,8 +442,8 @@ top outputs                 SS, FF  early clock-to-output   \-          \-      
 * ``scan_en``'s setup in the capture views lies 4.9 ps above flat timing at
   SS. On the release 1.0 layout it lay 18.1 ps below, because the slice's
   view was written with a ``BUFx2_ASAP7_75t_R`` on ``scan_en`` (15.9 ps) and
-  an ideal clock, where the top gave the slices 44 to 171 ps. Since run T24 a
-  buffer beside each slice's pin gives 15 to 23 ps, and the slice's views
+  an ideal clock, where the top gave the slices 44 to 171 ps. Since the
+  sixth ECO round (runs T24 and T25) a buffer beside each slice's pin gives 15 to 23 ps, and the slice's views
   take the contract's edges.
 * ``scan_out`` passes through the slices, whose views take the clock at the
   contract's ends, so its late figure lies up to 11.3 ps above flat timing
@@ -527,13 +524,14 @@ Requirements on the environment
 Status
 ======
 
-The slice is signed off: its whole sign-off run passes on the release
-rebuild (run S09). The top passes every sign-off check but its outline goal
-(run T23), and it misses its own utilization target (16.8% at placement
-against 50%). The floorplan cannot reach either with four slices in a row,
-as the Gimbal-FRM specification derives in its section Floorplan, so the
-block is handed off as it stands and is not signed off. The capture views'
-``scan_en`` setup is the one open item of the hand-off itself (see Timing
-views). The figures in this note marked with a run come from that run's
-record, and the measured figures of every target are kept in the targets
-table of the README.
+The slice is signed off: its whole sign-off run and its release run pass on
+the release 1.1 rebuild (run S11). The top passes every sign-off check but
+its outline goal (run T25), and it misses its own utilization target (16.8%
+at placement against 50%). The floorplan cannot reach either with four
+slices in a row, as the Gimbal-FRM specification derives in its section
+Floorplan, so the block is handed off as it stands and is not signed off.
+Every max view has a min view beside it, and the top's functional and
+capture views pass our check against flat timing at SS and FF (see Timing
+views); their typical views are not compared. The figures in this note
+marked with a run come from that run's record, and the measured figures of
+every target are kept in the targets table of the README.

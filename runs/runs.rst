@@ -46,6 +46,8 @@ S09   frm_slice  169351a  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0  
 T23   top        169351a  GDS, sign-off   +2.6 (so)    0         +1.2 (so)   0         0    3,711
 S10   frm_slice  c9b5290  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
 T24   top        ef75ce7  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    \-
+S11   frm_slice  c0051bf  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T25   top        c0051bf  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    3,711
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -102,5 +104,10 @@ T24 is the sixth ECO round of ef75ce7 on T23's final database, which drives
 each slice's ``scan_en`` pin from a buffer of its own, with a whole sign-off
 run. Neither was built from an empty build folder. Their record is "S10 and
 T24: the slice boundary and the min views".
+S11 and T25 are the release 1.1 rebuild, one ``make signoff`` and then
+``make handoff`` from an empty build folder on c0051bf, with the release runs
+of both levels on the same commit. The slice repeats S09's sign-off figures
+and the top T24's, and the top's run ends SIGNOFF OPEN on its outline goal alone.
+Their record is "S11 and T25: the release 1.1 rebuild".
 
 Each run has a record of its own in this folder, titled by its run name.

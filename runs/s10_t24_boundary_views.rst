@@ -86,7 +86,7 @@ Our own checks on T24
   scan enable   15.1, 19.1, 23.2, 22.5      ``scan_en``, slices 0 to 3  8 to 30
   ============  ==========================  ==========================  =====================
 
-  ``scan_en`` at FF read 7.5 to 13.5 ps and at TT 12.8 to 16.4 ps.
+  ``scan_en`` at FF read 7.5 to 13.5 ps and at TT up to 16.4 ps.
 * ``slice-boundary-fails`` fails as it must: on T23's top (``scan_en``
   over 30 ps), on the slow view given at the fast corner (FLW-1111), and on
   a contract without the scan-in group (FLW-1113).

@@ -11,7 +11,7 @@ frm_slice,excepted_endpoints,0
 frm_slice,exceptions,5
 frm_slice,hold_slack_ns,0.009627
 frm_slice,period_ns,0.84
-frm_slice,power_mw,18.7732
+frm_slice,power_mw,18.7636
 frm_slice,setup_slack_ns,0.024016
 frm_slice,synth_cells,13151
 frm_slice,timed_endpoints,25828
@@ -21,7 +21,7 @@ gimbal_frm,bench_mbist_done_ns,12924.3
 gimbal_frm,bench_mbist_start_ns,10604.3
 gimbal_frm,bench_port_mpps_min,595.238
 gimbal_frm,bench_record_latency_cycles,12
-gimbal_frm,cell_area_um2,3710.87
+gimbal_frm,cell_area_um2,3711.35
 gimbal_frm,core_area_um2,61352.3
 gimbal_frm,die_area_um2,62494.1
 gimbal_frm,excepted_endpoints,9670
@@ -29,8 +29,8 @@ gimbal_frm,exceptions,16
 gimbal_frm,hold_slack_ns,0.001168
 gimbal_frm,max_delays_ns,8.84
 gimbal_frm,period_ns,0.84
-gimbal_frm,power_mw,114.839
-gimbal_frm,setup_slack_ns,0.00257
+gimbal_frm,power_mw,114.84
+gimbal_frm,setup_slack_ns,0.002533
 gimbal_frm,synth_cells,20220
 gimbal_frm,timed_endpoints,33883
-gimbal_frm,wire_length_um,307549
+gimbal_frm,wire_length_um,307563

@@ -2,47 +2,54 @@
 
 Gimbal-FRM is a four-port per-flow TCP rate meter for the congestion-telemetry stage of a DPU. Each of four 400GbE ports sends a 128-bit descriptor stream, and the block keeps 1,024 flow records per port with the smoothed rate, sequence high-water mark, last arrival, retransmit count and smoothed RTT. It raises loss, rate-crossing and RTT-excursion events onto one 64-bit record stream, totals bytes and losses per tenant, and answers configuration packets that arrive in-band on port 0. It runs at 1.19 GHz (0.840 ns) in ASAP7 and is built as two levels: the slice `frm_slice`, hardened once and placed four times, and the top `gimbal_frm` with its own SRAMs, TAP, MBIST and scan.
 
-![The top of run T23: four slices in a row, the six memories upright along the north edge, the top's own cells in blue in the north band, the channels and the south band, with signal routing on M1 to M7 and no supply mesh](runs/pictures/gimbal_frm_t23.png)
+![The top of run T25: four slices in a row, the six memories upright along the north edge, the top's own cells in blue in the north band, the channels and the south band, with signal routing on M1 to M7 and no supply mesh](runs/pictures/gimbal_frm_t25.png)
 
-**Release 1.0** is commit 311defd. Its results are those of one `make signoff` from an empty build folder on commit 169351a (runs S09 and T23, record "S09 and T23: the release rebuild"), whose flow and RTL the release keeps, and its hand-off set was written by the hand-off scripts of 311defd from that build. Later commits add only records and documents. **RTL freeze: commit 98dfc7b.**
+**Release 1.1** is commit c0051bf. Its results are those of one `make signoff` and then `make handoff` from an empty build folder on that commit, and `signoff run --release` at both levels on the same commit (runs S11 and T25, record "S11 and T25: the release 1.1 rebuild"). Later commits add only records and documents. **Release 1.0** is commit 311defd, built by the flow of commit 169351a (runs S09 and T23, record "S09 and T23: the release rebuild"); it stays buildable from its commit. **RTL freeze: commit 98dfc7b.**
+
+Since release 1.0:
+
+* Each slice's `scan_en` pin has a driver of its own beside it, placed by a sixth ECO round at the top. The slices' pins saw 44 to 171 ps of transition at SS on T23 and see 15 to 23 ps on T25.
+* The slice boundary contract (the Gimbal-FRM specification, section Slice boundary) gives every group of slice inputs, `clk` included, an edge range at each corner. The slice's mode views are written at its ends, and `make slice-boundary`, part of `make signoff`, fails the final top on any slice pin outside it.
+* Every timing view of both levels has a min view beside it with the early clock-to-output, and the integration notes, section Timing views, name the file that chip timing reads for setup and the one it reads for hold in each mode and corner.
+* `make view-check-top` checks the min views too. The capture views' `scan_en` setup, 18.1 ps short of flat timing in release 1.0, now lies 4.9 ps above it at SS and 2.1 ps at FF, every early clock-to-output lies within 25 ps below flat timing, and `view_check_top` has left `signoff/pending`.
 
 The design is not signed off.
 
-* The slice `frm_slice` is signed off. Its whole `signoff` run ends SIGNOFF PASS (S09), and so does its `signoff run --release`.
-* The top `gimbal_frm` passes every check of `signoff` except its outline goal, so its run ends SIGNOFF OPEN with that goal as the only open item (T23), and its `signoff run --release` ends SIGNOFF FAIL on it. Its die is 62,494.1 um2 against at most 49,400 um2.
+* The slice `frm_slice` is signed off. Its whole `signoff` run ends SIGNOFF PASS (S11), and so does its `signoff run --release`.
+* The top `gimbal_frm` passes every check of `signoff` except its outline goal, so its run ends SIGNOFF OPEN with that goal as the only open item (T25), and its `signoff run --release` ends SIGNOFF FAIL on it. Its die is 62,494.1 um2 against at most 49,400 um2.
 * The top misses its own utilization target: 16.8% at placement, 18.8% after the tree and 19.9% routed, against 50% (review R11). Our floorplan check fails on it.
 * The floorplan cannot reach either figure. Four slices in a row fix the die's width, and at 2:1 its height, and even abutted slices would leave the top's cells at 22.1%. The derivation is in the Gimbal-FRM specification, section Floorplan, and both items are listed in `signoff/pending` as missed after three attempts.
-* The hand-off's capture views of the top give `scan_en` a setup up to 18.1 ps shorter than flat timing of the same layout, against our check's 10 ps, because the slice's view holds setup as a scalar at a sharper transition than the top gives. It is listed in `signoff/pending`, and the integration notes give every difference between the views and flat timing.
+* The views are models. Every slice instance reads one slice view, written at the contract's ends, so the late clock-to-output of `scan_out` lies up to 11.3 ps above flat timing; the top was built and is signed off on the slice's flow views, which keep a driving cell on every input and an ideal clock, and our flat timing of both levels covers what they leave out. The integration notes list every difference.
 
 The documents are in `doc/`: the Gimbal-FRM specification, the interface description with every port and register, the design review table, the integration notes and the test-access note. Every run behind a figure below has a record in `runs/`, which also holds the table of runs.
 
 ## Targets against measured results
 
-Figures name their run (records in `runs/`). S09 and T23 are the release rebuild: `make signoff` from an empty build folder on commit 169351a, with 8 flow threads. It repeated the earlier layouts exactly (S07's slice and T22's top, whose DEF files it equals), so it also carries their figures. Bench, coverage and mutant figures are those of the whole sign-off runs, and CI repeats them.
+Figures name their run (records in `runs/`). S11 and T25 are the release 1.1 rebuild: `make signoff` from an empty build folder on commit c0051bf, with 8 flow threads. S11's figures equal those of S09, release 1.0's slice. T25 is T23's top with the sixth ECO round, which placed the four slice drivers and one repair buffer: setup at SS moved from +2.6 to +2.5 ps and the routed cells from 27,380 to 27,385, and every other figure below is T23's. Bench, coverage and mutant figures are those of the whole sign-off runs, and CI repeats them.
 
 | Target | Required | Slice `frm_slice` | Top `gimbal_frm` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S09; `--release` passes too) | **SIGNOFF OPEN** (T23): the outline goal only; `--release` fails on it |
-| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S09) | +2.6 ps at SS in `func` and `bist`, +405.8 ps in `shift` and `capture` (T23); flat across both levels +7.2 ps |
-| Hold | met at SS and FF | +9.6 ps at FF (S09) | +1.2 ps at FF (T23); flat +0.9 ps, across a slice's edge |
-| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S09) | sign-off `sdc` passes (T23) |
-| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival at SS against 42 (S09) | `sdc` passes; port registers 23.0 ps from the mean at SS against 42 (T23) |
-| Throughput | 595 Mpps per port | 595.24 Mpps, slowest port (S09) | 595.24 Mpps (T23) |
-| Latency | at most 13 cycles, descriptor to record | 12 cycles (S09) | 12 cycles (T23) |
-| Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S09) | **16.8%** at placement, 18.8% after the tree, 19.9% routed (T23), a miss |
-| Outline | the utilization's outline; top about 2:1 | 79.974 x 120.15 um, 9,608.9 um2 against at most 9,660 (S09) | 354.456 x 176.31 um, 2.01:1, **62,494.1 um2** against at most 49,400, a miss (T23) |
-| Channels between slices | at most 12 um | | 9.02, 9.02, 8.97 um (T23) |
-| SLVT | at most 25% of cells | 21.6% routed (S09) | 9.7% routed (T23) |
-| Hold buffers | under 10% of cell area | 2.7% routed (S09) | 9.6% routed, 4,888 buffers (T23) |
-| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak (S09) | 1.94% (VSS) and 1.53% (VDD) on the traffic run at 114.8 mW with the slices' runs; traffic is the peak, against 113.7 mW for MBIST (T23) |
-| Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S09) | 6.53 mW per event memory (128x64) and 3.35 mW per tenant memory (256x64) from Liberty, nothing added (T23) |
-| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops (S09) | 40 of 345 to 347 flops with the slices' chains, flushed on the final netlists; 626 lockup latches, no clock change without one (T23) |
-| MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S09) | bench and gate simulation pass (T23) |
-| Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 routed (S09) | 20,220 at synthesis, 27,380 routed (T23) |
-| Macros | 22 | 4 per slice (S09) | 6 of its own and 16 in the slices (T23) |
-| Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S09) | 27 of 30, 20 of 20; the three left change no output (see below) (T23) |
-| Coverage | 90% of lines and branches | 100% and 98.6% (S09) | 99.8% and 99.1% (T23) |
-| DRC, LVS | no marker beyond a stock block's | both pass (S09) | both pass, and the router left no marker (T23) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (S11; `--release` passes too) | **SIGNOFF OPEN** (T25): the outline goal only; `--release` fails on it |
+| Clock | 0.840 ns (1.19 GHz), setup met at SS in every mode | +24.0 ps, all four modes (S11) | +2.5 ps at SS in `func` and `bist`, +405.8 ps in `shift` and `capture` (T25); flat across both levels +7.2 ps |
+| Hold | met at SS and FF | +9.6 ps at FF (S11) | +1.2 ps at FF (T25); flat +0.9 ps, across a slice's edge |
+| Uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | sign-off `sdc` passes (S11) | sign-off `sdc` passes (T25) |
+| Port budgets | 380 ps descriptors, 460 ps records, 40% test ports | `sdc` passes; port registers 23.8 ps from the mean arrival at SS against 42 (S11) | `sdc` passes; port registers 23.0 ps from the mean at SS against 42 (T25) |
+| Throughput | 595 Mpps per port | 595.24 Mpps, slowest port (S11) | 595.24 Mpps (T25) |
+| Latency | at most 13 cycles, descriptor to record | 12 cycles (S11) | 12 cycles (T25) |
+| Utilization | 52% slice, 50% top | 52.6% at placement, 57.4% routed (S11) | **16.8%** at placement, 18.8% after the tree, 19.9% routed (T25), a miss |
+| Outline | the utilization's outline; top about 2:1 | 79.974 x 120.15 um, 9,608.9 um2 against at most 9,660 (S11) | 354.456 x 176.31 um, 2.01:1, **62,494.1 um2** against at most 49,400, a miss (T25) |
+| Channels between slices | at most 12 um | | 9.02, 9.02, 8.97 um (T25) |
+| SLVT | at most 25% of cells | 21.6% routed (S11) | 9.7% routed (T25) |
+| Hold buffers | under 10% of cell area | 2.7% routed (S11) | 9.6% routed, 4,888 buffers (T25) |
+| Static IR drop | 3% at 1.25 x peak: 0.4% slice, 2.0% top at peak | 0.395% on the traffic run, the peak (S11) | 1.94% (VSS) and 1.53% (VDD) on the traffic run at 114.8 mW with the slices' runs; traffic is the peak, against 113.7 mW for MBIST (T25) |
+| Macro power | 3.0, 1.8, 1.6 mW per 256x128, 256x64, 128x64 | 3.35 to 3.38 mW per bank from Liberty, nothing added (S11) | 6.53 mW per event memory (128x64) and 3.35 mW per tenant memory (256x64) from Liberty, nothing added (T25) |
+| Scan | 40 chains, within 5%, lockups at clock-tree crossings | 10 of 249 to 250 flops (S11) | 40 of 345 to 347 flops with the slices' chains, flushed on the final netlists; 626 lockup latches, no clock change without one (T25) |
+| MBIST | March C- at speed on all 22 macros, pass/fail and first failing address | bench passes (S11) | bench and gate simulation pass (T25) |
+| Cells | corrected to about 13,000 per slice (planned 27,000), top about 18,000 | 13,151 at synthesis, 14,559 routed (S11) | 20,220 at synthesis, 27,385 routed (T25) |
+| Macros | 22 | 4 per slice (S11) | 6 of its own and 16 in the slices (T25) |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 29 of 30, 20 of 20 (S11) | 27 of 30, 20 of 20; the three left change no output (see below) (T25) |
+| Coverage | 90% of lines and branches | 100% and 98.6% (S11) | 99.8% and 99.1% (T25) |
+| DRC, LVS | no marker beyond a stock block's | both pass (S11) | both pass, and the router left no marker (T25) |
 
 Open items are listed in `signoff/pending`, one row each with its figure and reason. The bench's MBIST abort run enters MBIST for one cycle and for two (``scan_mode`` low with the start set), each in both phases of steady streams on all four ports. It checks that no record from before the entry reaches ``rec_data`` and that the tenant totals read zero afterwards. The top's three surviving mutants change no output. Bit 28 of the forwarding window's period select is never 1, because the decay register is clamped to 26. The MBIST control's `armed` flag is read in no state where the mutant changes it, since the mutant only keeps it set in the first CLEAR cycle. `make proof-armed` proves by k-induction that the control and this mutant give the same outputs after reset, and `make proof-armed-fails` shows the same proof failing on a mutant that does change them. Without its reset, the merge's event ready can differ only while the top is in reset. Whatever the merge then takes from a slice is lost, because its capture registers are still reset, and since commit 0052269 the top's reset lasts until the slices are in reset themselves.
 
@@ -68,13 +75,14 @@ It checks that the committed bench vectors are what the model writes, runs `sign
 | `make signoff` | every level from a clean build to GDS, then `signoff` and our own checks |
 | `make handoff` | GDS, LEF, Liberty by mode and corner, netlists, SPEF, SDC by mode, pin and chain order in `build/handoff/` |
 | `make view-check-top` | each of the top's functional and capture views and their min views against flat timing of the same layout at a sample of ports, at SS and FF |
+| `make slice-boundary` | the transition at every input pin of each slice in the final top, by pin group, against the slice boundary contract at SS, TT and FF |
 | `make hold-buffers-top` | the top's hold buffers by the endpoints they serve, at FF |
 | `make proof-armed` | the k-induction proof that the top's surviving mutant of the MBIST control changes no output |
 
-Our own checks cover what `signoff` leaves to the project, and each is seen to fail on a bad input: `make floorplan-slice` and `floorplan-top` (utilization by the specification's definitions, channels, SLVT, hold buffers, pin sides, macro orientation, routing layers, chain lengths and lockup latches), `make scan-flush-slice` and `scan-flush-top` (shift through every chain), `make scan-paths` and `scan-paths-top` (every scan_in reaches only SI pins and every SE pin hangs on scan_en, the proof behind the functional modes' false paths on SI pins), `make xcheck` (four-state simulation in Icarus, no control output unknown after reset), `make flat-timing` and `clock-levels` (both levels timed flat, clock insertion by level), `make macro-power` (each macro against the requirement's figure) `make power-peak` (each level's power workload against the higher of its two runs), `make handoff-chains` (every chain traced through both final databases), `make view-check-top` and `make hold-buffers-top`. No item of `signoff` itself is listed as a fault of the tool.
+Our own checks cover what `signoff` leaves to the project, and each is seen to fail on a bad input: `make floorplan-slice` and `floorplan-top` (utilization by the specification's definitions, channels, SLVT, hold buffers, pin sides, macro orientation, routing layers, chain lengths and lockup latches), `make scan-flush-slice` and `scan-flush-top` (shift through every chain), `make scan-paths` and `scan-paths-top` (every scan_in reaches only SI pins and every SE pin hangs on scan_en, the proof behind the functional modes' false paths on SI pins), `make xcheck` (four-state simulation in Icarus, no control output unknown after reset), `make flat-timing` and `clock-levels` (both levels timed flat, clock insertion by level), `make macro-power` (each macro against the requirement's figure) `make power-peak` (each level's power workload against the higher of its two runs), `make handoff-chains` (every chain traced through both final databases), `make slice-boundary` (the transition at every slice pin of the final top against the slice boundary contract, at SS, TT and FF), `make view-check-top` and `make hold-buffers-top`. No item of `signoff` itself is listed as a fault of the tool.
 
 In `shift`, where `scan_en` is held at 1, OpenSTA passes no clock edge through a clock gate, so our flat timing and any view written in that mode leave the flops behind clock gates untimed. The `capture` mode leaves `scan_en` free and times the same shift paths at the same 10 ns, so the flat timing's `capture` rows and the capture views stand in for shift. `signoff` times shift itself.
 
-To rebuild release 1.0, run `make signoff` from a clean checkout and then `make handoff`. On this machine (15 cores, 8 flow threads) `make signoff` took 4 hours 34 minutes: 56 minutes for the slice and its views, an hour for the top's routed base, two hours for its five ECO rounds and 37 minutes for sign-off and our own checks. `make handoff` took 6 minutes at 4 threads, beside a sign-off run. `make signoff` ends with our own checks, and `floorplan-top` fails there on the top's utilization, as listed.
+To rebuild release 1.1, run `make signoff` from a clean checkout of commit c0051bf and then `make handoff`. On this machine (15 cores, 8 flow threads) `make signoff` took 4 hours 52 minutes: 46 minutes for the slice and its views, an hour for the top's routed base, 2 hours 22 minutes for its six ECO rounds and 33 minutes for sign-off and our own checks. `make handoff` then took 15 minutes. `make signoff` ends with our own checks, and `floorplan-top` fails there on the top's utilization, as listed. Release 1.0 is rebuilt the same way from commit 311defd; its `make signoff` took 4 hours 34 minutes, with five ECO rounds.
 
 `build/` holds every result and is never committed. A build folder kept from an earlier checkout is judged by content: each time the Makefile is read, `scripts/content_dates.py` gives each committed file whose content the folder's record holds the date recorded with it, so that only the stages behind a changed file are redone.

@@ -28,7 +28,9 @@ close hold on, and capture views that gave ``scan_en`` too short a setup.
 * ``view_check_top`` left ``signoff/pending`` (c0051bf).
 
 The RTL, the bench and its vectors, the slice's flow and the top's flow up
-to its fifth ECO round are those of release 1.0.
+to its fifth ECO round are those of release 1.0. The slice's mode files
+changed only where the hand-off writes views: ``write_sdc`` gives the same
+file, byte for byte, in the flow and in each sign-off mode.
 
 Times
 =====
@@ -70,7 +72,7 @@ The top's one failing item is its die area, 62,494 um2 against at most
 49,400, which ``signoff/pending`` lists and the release bars allow no open
 item for. ``lock`` reads N/A because the clean clone has no locked copy
 beside it; CI compares the lock on every landing. The ``record`` check
-passed in every run. Since the figures moved (below), ``signoff run
+passed in ``make signoff``'s runs and in the release runs. Since the figures moved (below), ``signoff run
 --record`` ran at both levels on the same build (slice 09:39 to 09:50, top
 12:55 to 13:24, 4 cores each) and ``runs/signoff.csv`` holds their figures.
 
@@ -135,8 +137,9 @@ Our own checks
   capture   fast    +607.6  +0.9   +4619.1  +0.9    +607.6   +1.2
   ========  ======  ======  =====  =======  ======  =======  ======
 
-  ``bist`` reads as ``func``. Against T23, flat setup at SS and hold at FF
-  are unchanged; the x and v columns moved by up to 0.4 ps.
+  ``bist`` reads as ``func``. Against T23, ``func``'s flat setup at SS
+  (+7.2) and every hold figure are unchanged, and the other setup figures
+  moved by 0.2 ps at most.
 * ``clock-levels``, ``macro-power`` and ``power-peak`` pass: the traffic run
   is the peak at both levels, 18.764 mW against 16.578 mW for the slice's
   MBIST run and 114.840 mW against 113.701 mW for the top's.

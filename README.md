@@ -11,7 +11,7 @@ Since release 1.0:
 * Each slice's `scan_en` pin has a driver of its own beside it, placed by a sixth ECO round at the top. The slices' pins saw 44 to 171 ps of transition at SS on T23 and see 15 to 23 ps on T25.
 * The slice boundary contract (the Gimbal-FRM specification, section Slice boundary) gives every group of slice inputs, `clk` included, an edge range at each corner. The slice's mode views are written at its ends, and `make slice-boundary`, part of `make signoff`, fails the final top on any slice pin outside it.
 * Every timing view of both levels has a min view beside it with the early clock-to-output, and the integration notes, section Timing views, name the file that chip timing reads for setup and the one it reads for hold in each mode and corner.
-* `make view-check-top` checks the min views too. The capture views' `scan_en` setup, 18.1 ps short of flat timing in release 1.0, now lies 4.9 ps above it at SS and 2.1 ps at FF, every early clock-to-output lies within 25 ps below flat timing, and `view_check_top` has left `signoff/pending`.
+* `make view-check-top` checks the min views too. The capture views' `scan_en` setup, 18.1 ps short of flat timing in release 1.0, now lies 4.9 ps above it at SS and 2.1 ps at FF, every sampled early clock-to-output lies at or below flat timing and within 25 ps of it, and `view_check_top` has left `signoff/pending`.
 
 The design is not signed off.
 

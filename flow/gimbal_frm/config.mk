@@ -100,7 +100,6 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # SCAN
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_hook.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/slew_limit.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/bus_stripes.tcl
 export SCAN_SYNC_FIRST_STAGE = *meta*
 
@@ -128,6 +127,14 @@ export PROJECT_FLOW_SCRIPTS = $(TOP_PROJECT)/flow/scripts
 # run T08 they moved up to 14 ps further out between the tree and the extracted layout, where a window of
 # 30 ps left 12.
 export PORT_SKEW_WINDOW_PS = 25
+
+# A port's minimum input delay is 0, and sign-off times it from the early clock of the reference register
+# against the late clock of the capturing register: on T25's top a port register clocked at the mean still
+# needed about 50 ps of hold at FF, and the port inputs carried 2,691 hold buffers. Registers that capture from
+# inputs and launch to no output, with 60 ps of setup slack on the tree's timing, are therefore clocked at or
+# before the mean, no more than 35 ps before it, inside sign-off's window of 42 ps.
+export PORT_EARLY_PS = 35
+export PORT_EARLY_SETUP_PS = 60
 
 # The stock repair after the tree runs before the SDC is read again, so it is skipped and cts_repair.tcl
 # repairs instead.

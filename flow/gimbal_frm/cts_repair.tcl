@@ -9,6 +9,7 @@ estimate_parasitics -placement
 set ::port_skew_early [port_skew_early_registers $::env(PORT_EARLY_SETUP_PS)]
 set ::port_skew_outputs [port_skew_registers backward]
 
+source $::env(TOP_FLOW_DIR)/memory_clocks.tcl
 source $::env(TOP_FLOW_DIR)/gated_trees.tcl
 source $::env(TOP_FLOW_DIR)/clock_spans.tcl
 source $::env(TOP_FLOW_DIR)/gate_balance.tcl
@@ -19,7 +20,6 @@ source $::env(PROJECT_FLOW_SCRIPTS)/port_skew.tcl
 
 # The memories join the tree once the registers' arrivals are final, and the SDC is read again on the
 # finished tree.
-source $::env(TOP_FLOW_DIR)/memory_clocks.tcl
 memory_clocks::run
 source $::env(TOP_SDC_FILE)
 

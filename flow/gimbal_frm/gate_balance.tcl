@@ -182,6 +182,82 @@ foreach round {1 2} {
     break
   }
 }
+# EARLY GATES ON ANOTHER NET
+# A lift takes a gate's clock pin up its own branch only. On run T27 the gates of u_port2 and u_port3 stayed
+# 17.8 and 15.4 ps after their early target, since the first net up their branch took off more than twice
+# that, and their descriptor inputs kept the hold buffers of a gate at the mean. An early gate still late by
+# more than the step is therefore tried on other nets of the ungated register tree whose drivers stand within
+# gate_balance_reach_um, the few whose arrival promises the target best, each timed in place, and it keeps the
+# one that brings its registers nearest the target.
+set ::gate_balance_reach_um 100
+set ::gate_balance_tries 6
+
+proc gate_balance_offset {gate} {
+  lassign [gate_balance_groups] groups reference
+  return [expr {[gate_balance_mean [dict get $groups $gate]] - $reference - [gate_balance_target $gate]}]
+}
+
+# The arrival at a net's driver, or at the clock port for the net that the port drives
+proc gate_balance_driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set pin [get_ports clk]
+  } else {
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk [gate_balance_corner]] * 1e12}]
+}
+
+proc gate_balance_rehang {gate offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set home [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  # The wire and load from a driver to the gate's pin, as on its own net
+  set wire [expr {[gate_balance_arrival $clock_pin] - [gate_balance_driver_arrival $home]}]
+  set wanted [expr {[gate_balance_arrival $clock_pin] - $offset}]
+  set ranked {}
+  foreach net [memory_clocks::tree_nets $block] {
+    if {$net eq $home} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $::gate_balance_reach_um * $dbu} {
+      continue
+    }
+    lappend ranked [list $net [expr {abs([gate_balance_driver_arrival $net] + $wire - $wanted)}]]
+  }
+  set best $home
+  set best_offset $offset
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::gate_balance_tries - 1}]] {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $entry 0]
+    estimate_parasitics -placement
+    set now [gate_balance_offset $gate]
+    if {abs($now) < abs($best_offset)} {
+      set best [lindex $entry 0]
+      set best_offset $now
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  return [list [expr {$best ne $home}] $best_offset [$best getName]]
+}
+
+estimate_parasitics -placement
+lassign [gate_balance_groups] groups reference
+dict for {gate arrivals} $groups {
+  set offset [expr {[gate_balance_mean $arrivals] - $reference - [gate_balance_target $gate]}]
+  if {[gate_balance_is_early $gate] && $offset > $gate_balance_step} {
+    lassign [gate_balance_rehang $gate $offset] moved after net
+    utl::info FLW 1126 [format "%s at %+.1f ps of its target: %s, now %+.1f ps" $gate $offset \
+      [expr {$moved ? "clock pin moved to $net" : "no nearby net of the tree serves better"}] $after]
+  }
+}
+
 estimate_parasitics -placement
 lassign [gate_balance_groups] groups reference
 dict for {gate arrivals} $groups {

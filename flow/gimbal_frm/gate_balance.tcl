@@ -197,8 +197,10 @@ proc gate_balance_offset {gate} {
   return [expr {[gate_balance_mean [dict get $groups $gate]] - $reference - [gate_balance_target $gate]}]
 }
 
-# The arrival at a net's driver, or at the clock port for the net that the port drives
+# The arrival at a net's driver, or at the clock port for the net that the port drives; empty where no clock
+# arrives. The search is brought up to date first, since the odb edits above leave it stale.
 proc gate_balance_driver_arrival {net} {
+  sta::worst_slack_cmd max
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     set pin [get_ports clk]
@@ -206,6 +208,9 @@ proc gate_balance_driver_arrival {net} {
     set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   }
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk [gate_balance_corner]]} {
+    return ""
+  }
   return [expr {[dict get $times clk [gate_balance_corner]] * 1e12}]
 }
 
@@ -216,7 +221,11 @@ proc gate_balance_rehang {gate offset} {
   set home [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found x y
   # The wire and load from a driver to the gate's pin, as on its own net
-  set wire [expr {[gate_balance_arrival $clock_pin] - [gate_balance_driver_arrival $home]}]
+  set at_home [gate_balance_driver_arrival $home]
+  if {$at_home eq ""} {
+    return [list 0 $offset [$home getName]]
+  }
+  set wire [expr {[gate_balance_arrival $clock_pin] - $at_home}]
   set wanted [expr {[gate_balance_arrival $clock_pin] - $offset}]
   set ranked {}
   foreach net [memory_clocks::tree_nets $block] {
@@ -227,7 +236,10 @@ proc gate_balance_rehang {gate offset} {
     if {abs($driver_x - $x) + abs($driver_y - $y) > $::gate_balance_reach_um * $dbu} {
       continue
     }
-    lappend ranked [list $net [expr {abs([gate_balance_driver_arrival $net] + $wire - $wanted)}]]
+    set at_driver [gate_balance_driver_arrival $net]
+    if {$at_driver ne ""} {
+      lappend ranked [list $net [expr {abs($at_driver + $wire - $wanted)}]]
+    }
   }
   set best $home
   set best_offset $offset

@@ -780,17 +780,17 @@ from the rest of its net gets a buffer of its own.
 
 The tree targets, each held by a step after the tree:
 
-* Clock gates sit within 12 ps of the ungated registers' mean at SS. A gate
-  that drives no register launching to an output, and three quarters of
-  whose registers are early port registers (below), is balanced 17.5 ps
-  before that mean instead.
+* Clock gates sit within 12 ps of the ungated registers' mean at SS.
 * Port registers sit within 25 ps of the mean arrival at both corners,
-  inside sign-off's 42 ps. Early port registers, which capture from inputs,
-  launch to no output and had 60 ps of setup after the tree, may sit from
-  35 ps before the mean to the mean itself. A port's minimum input delay is
-  0, and sign-off times it from the reference register's early clock against
-  the capturing register's late clock, so the 5% derates alone take about
-  40 ps apart at FF and 62 ps at SS for a register clocked at the mean.
+  inside sign-off's 42 ps. A port's minimum input delay is 0, and sign-off
+  times it from the reference register's early clock against the capturing
+  register's late clock, so the 5% derates alone take about 40 ps apart at FF
+  and 62 ps at SS for a register clocked at the mean. Run T27 clocked the
+  registers that only capture from inputs up to 35 ps before the mean,
+  through their clock gates. After routing, the port registers below one
+  delay chain then spread over 48 ps, which the ECO's chain step could not
+  close, and sign-off's window failed by 9.7 ps; the step is off (record
+  "S12, T26 to T29: the top's hold buffers at their causes").
 * Each memory's clock pins hang behind a feed buffer of their own, on the
   register-tree net that clocks them nearest the mean arrival of the
   registers that launch into them, at both corners. On T25 they hung on the
@@ -798,9 +798,12 @@ The tree targets, each held by a step after the tree:
   the memories' 50 ps of hold.
 * Hold is repaired after the tree and in the first ECO round, on the
   extracted layout, with 5 ps of margin, and not on the global routes, whose
-  estimates read the ports' hold up to tens of ps apart from the extracted
-  layout. Sign-off and the flow time the ports from the same register: the
-  one nearest the mean at the fast corner, where the ports' hold binds.
+  estimates put the ports' hold 13.6 ps (median) worse than the placement's
+  on the same database (run T26). Sign-off and the flow time the ports from
+  the same register: the one nearest the mean at the fast corner, where the
+  ports' hold binds.
+* Hold buffers stay under 10% of the top's cell area, the requirement's
+  limit. Release 1.2 aims under 6%.
 
 The tree builder's estimate of a wire that crosses a slice is short, because
 a top net crosses a slice only on M7 and on the third of M6 that the slice

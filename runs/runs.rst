@@ -3,7 +3,8 @@ Runs
 ====
 
 One row for each run that decided something. Setup and hold are the worst
-slack at SS and FF in the flow's SDC, or sign-off's where marked. Area is the
+slack at SS and FF in the flow's SDC, or sign-off's where marked (so), or
+that of our own session on one corner with the mode's SDC (sc). Area is the
 standard-cell area of the level's own cells.
 
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
@@ -48,6 +49,11 @@ S10   frm_slice  c9b5290  sign-off        +24.0 (so)   0         +9.6 (so)   0  
 T24   top        ef75ce7  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    \-
 S11   frm_slice  c0051bf  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
 T25   top        c0051bf  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    3,711
+S12   frm_slice  ff17c1d  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T26   top        ff17c1d  global route    \-           \-        \-          0         \-   3,844
+T27   top        ff17c1d  GDS, 2nd ECO    -52.9 (sc)   \-        +2.0 (sc)   0         \-   \-
+T28   top        f5eb957  global route    +0.1         \-        -36.8       0         \-   \-
+T29   top        abcec97  global route    -3.8         \-        -167.1      0         \-   3,793
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -109,5 +115,15 @@ S11 and T25 are the release 1.1 rebuild, one ``make signoff`` and then
 of both levels on the same commit. The slice repeats S09's sign-off figures
 and the top T24's, and the top's run ends SIGNOFF OPEN on its outline goal alone.
 Their record is "S11 and T25: the release 1.1 rebuild".
+
+S12 is the slice's whole sign-off run and its release run again on S11's
+layout, after its mode views were written at the slice boundary contract of
+ff17c1d, whose data groups end at the top's transition rule. T26 to T29 are
+the top's runs towards its hold buffers at their causes, on one new
+placement from the floorplan of ff17c1d, in a kept build folder. T27 took
+the first two ECO rounds' routed top to our own single-corner timing ("sc"),
+not to a sign-off run, and failed setup at SS and the port window; T26, T28
+and T29 stopped at global route, where hold waits for the ECO rounds. Their
+record is "S12, T26 to T29: the top's hold buffers at their causes".
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -6,8 +6,8 @@ Release 1.1's top (T25) met the hold-buffer target with little to spare:
 4,888 hold buffers, 9.6% of its cell area. These runs remove the causes that
 the record "S09 and T23: the release rebuild" (section Hold buffers by
 endpoint) names, and give the top's signal nets a transition rule. None of
-them is a release: they ran in a kept build folder, from T25's synthesis,
-with 8 flow threads, and no top run here reached sign-off. Figures marked
+them is a release: they ran in a kept build folder, with 8 flow threads,
+and no top run here reached sign-off. Figures marked
 "single-corner" come from our own openroad session that reads the committed
 mode SDC on one corner, as sign-off does, not from a sign-off run.
 
@@ -15,7 +15,7 @@ Runs
 ====
 
 * S12: the slice's whole sign-off run, and its ``--release`` run, on S11's
-  layout at commit ff17c1d, after the slice's mode views were written again
+  layout with the slice's files and contract as committed in ff17c1d, after the slice's mode views were written again
   at the new slice boundary contract (``make handoff-slice-views``, into a
   scratch folder). The slice's layout and flow views are unchanged.
 * T26: trials on a new top placement, from the floorplan on, with the SDC of
@@ -124,6 +124,8 @@ Global route (T25)             4,535        9.00% of 3,673 um2
 Global route (T27)             2,833        5.50% of 3,754 um2, setup repair only
 First ECO round (T25)          5,336        10.41%
 First ECO round (T27)          3,843        7.30% of 3,838 um2
+Fifth ECO round (T25)          4,888        9.62% of 3,704 um2
+Fifth ECO round (T27)          3,608        6.88% of 3,823 um2
 =============================  ===========  =====================================
 
 Counts are ``hold`` instances and their area over the standard-cell area
@@ -149,6 +151,62 @@ Counts are ``hold`` instances and their area over the standard-cell area
   of slack), hold +2.0 ps at FF, and the port registers from -23.7 to
   +51.7 ps of the SS mean (644.8 ps, T25: 616.1 ps), 33 of 928 over
   sign-off's 42 ps.
+
+ECO rounds
+----------
+
+=====  =========  ==========================================  ==========================
+Round  Time       What it fixed                               Extracted, in its session
+=====  =========  ==========================================  ==========================
+1      36 min 33  clock chain (1 buffer), hold (1,010 bufs)   setup -43.0 before repair
+2      21 min 57  slew 10 to 2, setup repair, 42 nets         setup -71.7 before repair
+3      21 min 19  slew 4 to 2, 6 nets                         setup -52.9, hold +1.5
+4      20 min 39  slew 2 to 0 (two drivers sized), 6 nets     setup -52.9, hold +1.5
+5      20 min 31  hold recovery: 235 out, 21 kept, 211 nets   setup -52.9, hold +1.5
+=====  =========  ==========================================  ==========================
+
+Each round's session reads the SDC again on the extracted parasitics, so
+from the third round on its setup figure matches our own single-corner
+timing of the second round's top. Rounds 3 to 5 repair no
+setup; T27's setup miss is therefore left at -52.9 ps.
+
+``scripts/hold_buffers.tcl`` (the script of ``make hold-buffers-top``) on
+T27's first-round database, with its SPEF, at FF:
+
+===========================  =======  ========  =====  =====  =====  ======
+Group                        Buffers  Area um2  Share  Skew   Slack  T25
+===========================  =======  ========  =====  =====  =====  ======
+port inputs                  2,434    177.44    4.61%  51.2   9.4    2,691
+shift across lockup latches  35       2.55      0.07%  75.5   21.7   28
+memory pins                  630      45.93     1.19%  21.7   12.3   1,253
+slice boundary pins          504      36.74     0.96%  184.7  32.5   487
+others                       240      17.50     0.45%  33.6   14.8   429
+total                        3,843    280.15    7.29%                4,888
+===========================  =======  ========  =====  =====  =====  ======
+
+On T27's final top, after the recovery round, the same script counts port
+inputs 2,424 (176.72 um2, 4.61%, skew 49.0 ps), shift 32, memory pins 613
+(44.69 um2), slice boundary pins 315 (22.96 um2) and others 224 (16.33 um2):
+3,608 buffers, 263.04 um2, 6.87% of 3,830.28 um2 by its count of cells. The
+port inputs alone hold 4.61%: they limit the figure.
+
+Skew and slack are medians in ps over the worst hold path through each
+buffer, as in the T25 table of the record "S09 and T23: the release
+rebuild" (whose column is T25's final top, after its fifth round). The
+memory pins' buffers halved with the feeds, and the port paths keep a
+median 9.4 ps of slack over their buffers where T25's kept 28.9. The port
+registers, however, sat a median 51.2 ps after the reference, where T25's
+sat 40.6: after routing, the 275 port registers below ``delaybuf_7_clk``,
+``u_port2``'s among them, came out up to 71 ps late at SS, as port registers
+under slices did on T09, and the chain step could not bring them back
+(below). 225 of the
+slice boundary group's buffers sit on paths that keep hold without them.
+
+T27's final top, the fifth round's, in our own single-corner timing of the
+func mode: setup -49.9 ps at SS, hold +1.8 ps at FF (+16.2 ps at SS), and
+the port registers up to 51.5 ps after the SS mean, 32 of 928 over 42 ps.
+Its 3,608 hold buffers are 6.88% of its cell area: the best figure of these
+runs, above the 6% aimed at, and on a top that fails timing.
 
 T27 is not releasable: its port window and its setup at SS fail. The
 chain step's log shows one group of 275 port registers spread over 48 ps
@@ -193,11 +251,18 @@ What was not run
   ``u_slice0`` and ``u_slice1`` at 24.0 and 38.7 ps, under the contract's
   floor of 45 ps. The clock's range, taken from T24's tree, must follow the
   new tree before release 1.2.
-* No top run here reached a sign-off run, ``make hold-buffers-top`` on a
-  final database, ``make view-check-top`` or flat timing. The hold buffers
-  by cause above come from the hold-buffer script on T26's global-route
-  database with placement estimates, a trial copy of the script that reads
-  no SPEF; it is not committed.
+* ``make slice-boundary-fails`` on T27's second-round database (TOP_ECO=0)
+  caught all four bad inputs: the contract with the descriptor group at
+  20 ps (517 pins outside at SS), the slow view at the fast corner, the
+  contract without ``scan_in``, and the contract whose rule is 150 ps.
+* No top run here reached a sign-off run, ``make view-check-top`` or flat
+  timing. The hold buffers by cause for T27 come from the committed script
+  run by hand on its databases, not through ``make hold-buffers-top``; those
+  for T26 from a trial copy of the script that reads no SPEF and estimates
+  placement parasitics, which is not committed.
 * T28's detailed route and ECO rounds, and T29's, were not run.
+* ``make clock-levels`` (the clock spread by level) was not run on any new
+  top, so the spread of the top's flops (122.6 ps at SS on T25) has no new
+  figure here.
 * The slice's mode views written at the new contract were not committed and
   are not a hand-off; release 1.2 writes them again.

@@ -17,7 +17,7 @@ On main since release 1.1, not yet released (runs S12 and T26 to T29, record "S1
 
 * The top's signal nets have a transition rule of 168 ps, a fifth of the period, which its SDC sets on the design and its sign-off configuration holds. The slice boundary contract ends every data group at that rule, and `make slice-boundary` fails when the two differ. The slice's mode views were written again at the new contract, and the slice's whole sign-off run and its release run end SIGNOFF PASS (S12).
 * The flow times the ports from the register that sign-off takes at the fast corner, also in the ECO rounds, which read the SDC again on the extracted parasitics. Each memory has a clock feed of its own from the tree stage. Hold is no longer repaired on the global routes; the first ECO round repairs it on the extracted layout, and the hold recovery round now also takes out buffers on the ports' paths. The sixth ECO round is gone.
-* Run T27 left 3,843 hold buffers (7.3% of the cell area) after its first ECO round, where T25 had 5,336 at that point. T27 itself clocked some port registers early through their clock gates, and its routed top failed the port window (51.7 ps against 42 ps) and setup at SS (-52.9 ps) in our own single-corner timing; that step is off. No top run on main has yet reached sign-off, and the hold-buffer target of release 1.2 (under 6%) is not yet met.
+* Run T27 left 3,843 hold buffers (7.3% of the cell area) after its first ECO round, where T25 had 5,336 at that point, and 3,608 (6.9%) after its fifth, where T25 had 4,888 (9.6%). T27 itself clocked some port registers early through their clock gates, and its final top fails the port window (51.5 ps against 42 ps) and setup at SS (-49.9 ps) in our own single-corner timing; that step is off. No top run on main has yet reached sign-off, and the hold-buffer target of release 1.2 (under 6%) is not yet met.
 
 The design is not signed off.
 

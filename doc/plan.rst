@@ -789,19 +789,20 @@ The tree targets, each held by a step after the tree:
   registers that only capture from inputs up to 35 ps before the mean,
   through their clock gates. After routing, the port registers below one
   delay chain then spread over 48 ps, which the ECO's chain step could not
-  close, and sign-off's window failed by 9.7 ps; the step is off (record
-  "S12, T26 to T29: the top's hold buffers at their causes").
+  close, and our own timing of the final top put them up to 9.5 ps outside
+  sign-off's window; the step is off (record "S12, T26 to T29: the top's
+  hold buffers at their causes").
 * Each memory's clock pins hang behind a feed buffer of their own, on the
   register-tree net that clocks them nearest the mean arrival of the
   registers that launch into them, at both corners. On T25 they hung on the
   nearest leaf net and sat a median 32.8 ps after those registers, against
   the memories' 50 ps of hold.
-* Hold is repaired after the tree and in the first ECO round, on the
-  extracted layout, with 5 ps of margin, and not on the global routes, whose
-  estimates put the ports' hold 13.6 ps (median) worse than the placement's
-  on the same database (run T26). Sign-off and the flow time the ports from
-  the same register: the one nearest the mean at the fast corner, where the
-  ports' hold binds.
+* Hold is repaired after the tree, on the placement's estimates, and in the
+  first ECO round, on the extracted layout, with 5 ps of margin each; not on
+  the global routes, whose estimates put the ports' hold 13.6 ps (median)
+  worse than the placement's on the same database (run T26). With both
+  corners loaded the flow times the ports from the register that sign-off
+  takes at the fast corner, where the ports' hold binds.
 * Hold buffers stay under 10% of the top's cell area, the requirement's
   limit. Release 1.2 aims under 6%.
 

@@ -64,7 +64,7 @@ set signoff_command [exec readlink -f [lindex [auto_execok signoff] 0]]
 source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 
 # PORT REFERENCE
-# Sign-off reads one corner a session and times the ports from the register that at_mean_arrival finds
+# Sign-off loads one corner in each openroad run and times the ports from the register that at_mean_arrival finds
 # nearest that corner's mean. The flow loads the slow and the fast corner together, and OpenSTA keeps one
 # reference register for each port and clock, whatever the corner. There at_mean_arrival takes the register
 # nearest both means at once: on T25's extracted top the first ECO round's was clocked 11.5 ps after the fast

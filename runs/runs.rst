@@ -4,7 +4,7 @@ Runs
 
 One row for each run that decided something. Setup and hold are the worst
 slack at SS and FF in the flow's SDC, or sign-off's where marked (so), or
-that of our own session on one corner with the mode's SDC (sc). Area is the
+that of our own openroad run on one corner with the mode's SDC (sc). Area is the
 standard-cell area of the level's own cells.
 
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========

@@ -8,7 +8,7 @@ the record "S09 and T23: the release rebuild" (section Hold buffers by
 endpoint) names, and give the top's signal nets a transition rule. None of
 them is a release: they ran in a kept build folder, with 8 flow threads,
 and no top run here reached sign-off. Figures marked
-"single-corner" come from our own openroad session that reads the committed
+"single-corner" come from our own openroad run that reads the committed
 mode SDC on one corner, as sign-off does, not from a sign-off run.
 
 Runs
@@ -78,12 +78,12 @@ What changed
   global-route estimates, each against the register nearest the mean; on
   T25 that stage had put in 1,305 of the 4,888 hold buffers.
 * Hold recovery, the fifth ECO round, now takes out buffers on the ports'
-  paths too, with no cap. Run once as a trial session on T25's fourth-round
+  paths too, with no cap. Run once as a trial on T25's fourth-round
   database, it took out 647 buffers (29 kept after a trial), where T25's
   fifth round had taken 448.
 * The tree stage repairs once more if hold misses its margin, and so does
   the first ECO round (ECO_HOLD_TRIES=2): on T26 the repair stopped at
-  -66.7 ps with RSZ-0064, and a second repair in a new session mended the
+  -66.7 ps with RSZ-0064, and a second repair in a new openroad run mended the
   254 endpoints left with 117 buffers.
 * The sixth ECO round (the slices' ``scan_en`` drivers) is gone with the
   contract's 30 ps on ``scan_en``.
@@ -156,7 +156,7 @@ ECO rounds
 ----------
 
 =====  =========  ==========================================  ==========================
-Round  Time       What it fixed                               Extracted, in its session
+Round  Time       What it fixed                               Extracted, in its own run
 =====  =========  ==========================================  ==========================
 1      36 min 33  clock chain (1 buffer), hold (1,010 bufs)   setup -43.0 before repair
 2      21 min 57  slew 10 to 2, setup repair, 42 nets         setup -71.7 before repair
@@ -165,7 +165,7 @@ Round  Time       What it fixed                               Extracted, in its 
 5      20 min 31  hold recovery: 235 out, 21 kept, 211 nets   setup -52.9, hold +1.5
 =====  =========  ==========================================  ==========================
 
-Each round's session reads the SDC again on the extracted parasitics, so
+Each round reads the SDC again on the extracted parasitics, so
 from the third round on its setup figure matches our own single-corner
 timing of the second round's top. Rounds 3 to 5 repair no
 setup; T27's setup miss is therefore left at -52.9 ps.

@@ -34,7 +34,7 @@ estimate_parasitics -placement
 
 # A SECOND REPAIR
 # On run T26, the first with memory feeds and early port gates, the repair above ended with hold at -66.7 ps
-# on 254 endpoints (RSZ-0064): it took back most of the buffers it tried. The same repair in a new session on
+# on 254 endpoints (RSZ-0064): it took back most of the buffers it tried. The same repair in a new openroad run on
 # the database it wrote mended all 254 with 117 buffers, so the repair runs once more on the legal placement
 # while hold misses its margin.
 if {[sta::worst_slack_cmd min] * 1e12 < $::env(HOLD_SLACK_MARGIN)} {

@@ -4,7 +4,7 @@
 # of them carried over 10 ps of hold slack beyond their own delay. This step runs as the round's own edit on
 # the extracted parasitics. It takes hold buffers out, the most slack first, while the loads behind each keep
 # the hold and setup margins below at every corner, and keeps any whose loads would then fall short.
-# Buffers on the ports' paths are taken out too. Until T25 they all stayed, because the ECO session timed the
+# Buffers on the ports' paths are taken out too. Until T25 they all stayed, because the ECO run timed the
 # ports from another register than sign-off at FF: it read the SDC before the parasitics, and with both
 # corners loaded. It now reads the SDC again on the extracted parasitics, and the SDC takes sign-off's register
 # at the fast corner (the top's SDC, under PORT REFERENCE).

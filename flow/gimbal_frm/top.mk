@@ -121,7 +121,7 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 # On run T19's routed top the hold buffers held 10.4% of the top's cell area against the 10% target, most of
 # them with hold slack to spare on the extracted parasitics. The fifth round takes out every one that its loads
 # do not need (hold_recovery.tcl), those on the ports' paths too, and repairs nothing else. Until T25 it took
-# up to 900 and none on a port's path, since the ECO session timed the ports from another register than
+# up to 900 and none on a port's path, since the ECO run timed the ports from another register than
 # sign-off.
 # Release 1.1 had a sixth round, which put a buffer beside each slice's scan_en pin to hold the slice boundary
 # contract's 30 ps there. The contract now ends every data group at the top's transition rule, which the base

@@ -94,7 +94,7 @@ proc port_skew_offsets {registers} {
 # needs as much hold as the derates take apart (about 40 ps at FF on T25's top). Registers that capture from
 # inputs and launch to no output can be clocked before the mean, which the port window allows, where their
 # setup leaves room. The early registers are those, with at least min_setup_ps of setup slack at their data
-# pins on the session's timing; none when PORT_EARLY_PS is unset or 0.
+# pins on the current timing; none when PORT_EARLY_PS is unset or 0.
 proc port_skew_early_registers {min_setup_ps} {
   set early {}
   if {![info exists ::env(PORT_EARLY_PS)] || $::env(PORT_EARLY_PS) == 0} {

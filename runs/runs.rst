@@ -49,11 +49,11 @@ S10   frm_slice  c9b5290  sign-off        +24.0 (so)   0         +9.6 (so)   0  
 T24   top        ef75ce7  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    \-
 S11   frm_slice  c0051bf  GDS, sign-off   +24.0 (so)   0         +9.6 (so)   0         0    2,118
 T25   top        c0051bf  GDS, sign-off   +2.5 (so)    0         +1.2 (so)   0         0    3,711
-S12   frm_slice  ff17c1d  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
-T26   top        ff17c1d  global route    \-           \-        \-          0         \-   3,844
-T27   top        ff17c1d  GDS, 5th ECO    -49.9 (sc)   \-        +1.8 (sc)   0         \-   3,823
-T28   top        f5eb957  global route    +0.1         \-        -36.8       0         \-   \-
-T29   top        abcec97  global route    -3.8         \-        -167.1      0         \-   3,793
+S12   frm_slice  d5e7965  sign-off        +24.0 (so)   0         +9.6 (so)   0         0    2,118
+T26   top        d5e7965  global route    \-           \-        \-          0         \-   3,844
+T27   top        d5e7965  GDS, 5th ECO    -49.9 (sc)   \-        +1.8 (sc)   0         \-   3,823
+T28   top        1bd2a1b  global route    +0.1         \-        -36.8       0         \-   \-
+T29   top        f5bb308  global route    -3.8         \-        -167.1      0         \-   3,793
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -118,9 +118,9 @@ Their record is "S11 and T25: the release 1.1 rebuild".
 
 S12 is the slice's whole sign-off run and its release run again on S11's
 layout, after its mode views were written at the slice boundary contract of
-ff17c1d, whose data groups end at the top's transition rule. T26 to T29 are
+d5e7965, whose data groups end at the top's transition rule. T26 to T29 are
 the top's runs towards its hold buffers at their causes, on one new
-placement from the floorplan of ff17c1d, in a kept build folder. T27 took
+placement from the floorplan of d5e7965, in a kept build folder. T27 took
 its five ECO rounds' routed top to our own single-corner timing ("sc"), not
 to a sign-off run, and failed setup at SS and the port window; T26, T28
 and T29 stopped at global route, where hold waits for the ECO rounds. Their

@@ -15,20 +15,20 @@ Runs
 ====
 
 * S12: the slice's whole sign-off run, and its ``--release`` run, on S11's
-  layout with the slice's files and contract as committed in ff17c1d, after the slice's mode views were written again
+  layout with the slice's files and contract as committed in d5e7965, after the slice's mode views were written again
   at the new slice boundary contract (``make handoff-slice-views``, into a
   scratch folder). The slice's layout and flow views are unchanged.
 * T26: trials on a new top placement, from the floorplan on, with the SDC of
-  ff17c1d (transition rule and port reference). Three tree attempts and one
-  global route; the working scripts differed from ff17c1d as described
+  d5e7965 (transition rule and port reference). Three tree attempts and one
+  global route; the working scripts differed from d5e7965 as described
   below.
 * T27: T26's placement with the tree, global route, detailed route and the
-  ECO rounds of ff17c1d (``make`` of the ECO rounds with TOP_VARIANT set).
+  ECO rounds of d5e7965 (``make`` of the ECO rounds with TOP_VARIANT set).
   The early port registers are on (35 ps).
-* T28: T26's placement with the tree of f5eb957, which also moves early
+* T28: T26's placement with the tree of 1bd2a1b, which also moves early
   clock gates to other nets of the register tree. Global route only: its
   detailed route was stopped to leave T27's ECO rounds the memory.
-* T29: T26's placement with the tree of abcec97, the early port registers
+* T29: T26's placement with the tree of f5bb308, the early port registers
   off.
 
 S12
@@ -88,7 +88,7 @@ What changed
 * The sixth ECO round (the slices' ``scan_en`` drivers) is gone with the
   contract's 30 ps on ``scan_en``.
 * Early port registers, tried and turned off (PORT_EARLY_PS = 0 since
-  abcec97): registers that only capture from inputs, with 60 ps of setup
+  f5bb308): registers that only capture from inputs, with 60 ps of setup
   after the tree, were to sit up to 35 ps before the mean, through their
   clock gates.
 
@@ -213,7 +213,7 @@ chain step's log shows one group of 275 port registers spread over 48 ps
 below one delay chain, where the gate step had left ``u_port0``'s gate at
 -30.1 ps and ``u_port2``'s at +0.3 ps; no number of buffers taken out of a
 chain brings such a group into the window. The early port registers are
-therefore off from abcec97 on. The setup miss was not traced further. The global route without hold repair and the first ECO round's
+therefore off from f5bb308 on. The setup miss was not traced further. The global route without hold repair and the first ECO round's
 repair on extracted parasitics left 3,843 hold buffers where T25 had 5,336
 at the same point.
 

@@ -10,7 +10,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-repair_timing_helper
+# HOLD WAITS FOR THE EXTRACTED LAYOUT
+# On run T30's top the repairs of this stage put in 2,129 hold buffers (T25: 1,305), from a hold of
+# -114.9 ps over 720 endpoints on the global routes' estimates. The global-routed top then held 5,496 hold
+# buffers, 10.4% of its cell area, 3,735 of them within 8 um of the south edge among the descriptor pins,
+# and its detailed route still held 2 violations after 47 iterations and two hours, where the M3 and M2 shorts
+# of the last reports lay under the M7 straps there, whose via stacks close M3 (run T31).
+# The repairs of this stage therefore mend setup alone. Hold is repaired after the tree, on the placement's
+# estimates, and in the first ECO round, on the extracted parasitics.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
@@ -65,7 +73,7 @@ repair_design_helper
 set overflow_gcells [incremental_route_overflow $::env(REPORTS_DIR)/congestion_second_repair_design.rpt]
 utl::info FLW 994 "incremental global route after the second design repair ends with $overflow_gcells gcells over capacity"
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 set overflow_gcells [incremental_route_overflow $::env(REPORTS_DIR)/congestion_second_repair_timing.rpt]
 utl::info FLW 995 "incremental global route after the second timing repair ends with $overflow_gcells gcells over capacity"
 estimate_parasitics -global_routing

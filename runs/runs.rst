@@ -57,6 +57,10 @@ T29   top        f5bb308  global route    -3.8         \-        -167.1      0  
 S13   frm_slice  c94e4ce  global route    \-           \-        \-          107       \-   \-
 S14   frm_slice  0316da0  GDS, sign-off   +27.2 (so)   0         +10.0 (so)  0         0    2,172
 T30   top        0316da0  detailed route  -5.8         \-        +4.3        0         4    \-
+S15   frm_slice  96f5c20  GDS, sign-off   +27.2 (so)   0         +10.0 (so)  0         0    2,172
+T31   top        96f5c20  detailed route  -5.8         \-        +4.3        0         2    \-
+T32   top        f817100  1st ECO round   +9.2         \-        +5.1        0         59   \-
+T33   top        f817100  detailed route  +0.2         \-        -128.4      0         1    \-
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -136,5 +140,17 @@ on whole straps only, in a kept build folder. S13 carried every register
 field down the slice's pipeline and failed global route; S14 carries the
 ``DECAY`` fields only. Their record is "S13, S14 and T30: configuration
 writes, the TAP's update edge and the feeds".
+
+S15 and T31 are the release 1.2 rebuild of 96f5c20, from a fresh clone into
+an empty build folder; S15 is the slice with its ``signoff run --release``,
+and T31 was stopped in the top's base detailed route. T32 runs T30's tree
+with the global-route stage of f817100, which leaves hold to the first ECO
+round; its setup and hold are those after that round's repair, and its DRC
+column the violations of the round's detailed route when it was stopped.
+T33 adds a trial script that is not in the tree, placement blockages under
+the M7 straps of the south band; its figures are those of its global route
+and the marker that its base's detailed route left.
+Their record is "S15, T31 to T33: the release 1.2 rebuild stopped, and the
+south band".
 
 Each run has a record of its own in this folder, titled by its run name.

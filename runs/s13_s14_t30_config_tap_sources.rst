@@ -171,4 +171,6 @@ this change. Its runs are S15 and T31. When this record was committed, at 06:21,
 finished the slice (S15, to 05:46, with the same ECO retry and setup slack
 as S14) and the top's global route (to 06:20, with the same figures as
 T30's at the tree and at global route), and the top's detailed route had
-begun. It goes on in the same clone and build folder.
+begun. It went on in the same clone and build folder and was stopped in
+that detailed route; the record "S15, T31 to T33: the release 1.2 rebuild
+stopped, and the south band" gives the rest.

@@ -19,9 +19,11 @@ On main since release 1.1, not yet released:
 * The TAP writes the instruction on the falling `tck` edge in Update-IR and the MBIST start register on the falling edge in Update-DR, as IEEE 1149.1 asks. The bench's `tap_update` run counts the ports' close and reopen from that edge at two `tck` periods.
 * The top's sign-off sources feed each bump only on the M9 straps of its net that lie wholly under its pad: 224 points on VDD and 336 on VSS, where 112 of the 336 VDD points lay outside their pads. The integration notes describe the mesh as built, and `make power-sources-check` holds the sources to it.
 * The interface and the specification state edge counts after asynchronous events, the TAP's update edges, which drops a `DROPSN` read counts, the edges of a port's error register and a tenant unit's response FIFO, and when port 0 closes for tenant responses.
-* The slice was laid out again with the new pipeline (run S14, record "S13, S14 and T30: configuration writes, the TAP's update edge and the feeds"). Its whole `signoff` run ends SIGNOFF PASS, with setup +27.2 ps at SS, hold +10.0 ps at FF and 13,552 cells at synthesis, and `runs/signoff.csv` holds its figures. Its ECO round now routes again in a new openroad run when the detailed route stops on a pin without an access point, as the top's rounds do. No top with these changes has yet been through its ECO rounds or a sign-off run: T30 was stopped in its base's detailed route with 4 markers left near the south edge.
+* The slice was laid out again with the new pipeline (run S14, record "S13, S14 and T30: configuration writes, the TAP's update edge and the feeds"). Its whole `signoff` run ends SIGNOFF PASS, with setup +27.2 ps at SS, hold +10.0 ps at FF and 13,552 cells at synthesis, and `runs/signoff.csv` holds its figures. Its ECO round now routes again in a new openroad run when the detailed route stops on a pin without an access point, as the top's rounds do. No top with these changes has yet reached a routed ECO round or a sign-off run (below).
 * The flow runs at 12 threads at both levels (`NUM_CORES` in the Makefile), where release 1.1 ran at 8.
-* The top's flow, its constraints and the slice boundary contract are those of release 1.1. The changes towards fewer hold buffers that followed it (runs S12 and T26 to T29, record "S12, T26 to T29: the top's hold buffers at their causes") reached no sign-off and stay buildable from commit f619cd9.
+* The top's global-route stage repairs setup alone; hold is repaired after the tree and in the first ECO round, on the extracted layout (`flow/gimbal_frm/route_layers.tcl`). On T30's tree the global route then leaves 3,367 hold buffers, 6.7% of the cell area, where the stage's own hold repair had left 5,496 (10.4%), and the base's detailed route ends clean after 31 iterations, where it had held its last violations under the M7 straps of the south band for over an hour (runs T31 and T32, record "S15, T31 to T33: the release 1.2 rebuild stopped, and the south band"). No top with this change has yet reached a routed ECO round.
+* A rebuild of commit 96f5c20 for release 1.2 (runs S15 and T31) was stopped in the top's base detailed route, for the time it was taking. Its slice repeats S14, and the slice's `signoff run --release` on it ends SIGNOFF PASS.
+* The top's flow, its constraints and the slice boundary contract are otherwise those of release 1.1. The changes towards fewer hold buffers that followed it (runs S12 and T26 to T29, record "S12, T26 to T29: the top's hold buffers at their causes") reached no sign-off and stay buildable from commit f619cd9.
 
 The design is not signed off.
 

@@ -110,4 +110,162 @@ proc slew_drivers::run { margin_percent } {
   return $left
 }
 
-slew_drivers::run $::env(SLEW_MARGIN)
+# ROUTE REPEATERS
+# A pin that no driver size mends lies behind a wire whose own resistance and capacitance set its slew. On run
+# T32's fifth round seven such pins stayed over sign-off's 0.32 ns at SS, the worst
+# u_link3.mbist_fail[1]$_DFF_P_/D at 0.430 ns behind a BUFx2 (record "T32: the ECO rounds and the top's hold").
+# Each such net runs between two channels or bands across a slice: a top net crosses a slice only on M7, which
+# runs north-south, so an east-west net goes round the slice through a band (net10794, 209 um routed for 94 um
+# between its pins), and a north-south net from the south band to the north runs over the slice on M7
+# (net3956, 214 um, to u_port3.drop_pending). A buffer halfway between the pins stands on the slice, and the
+# legaliser moved it up to 40 um to a channel, next to the driver (trial on T32, in the record above).
+# So each such net gets a buffer at the middle of its routed path from the driver to its farthest pin over the
+# limit, taken from the path where the path runs outside every macro within a sixth of the path's length of
+# its middle; where it does not, the middle is moved off the macro to the nearest side, and the net is routed
+# through the channel there. The loads whose routed path passes the middle move behind the buffer, a BUFx4f of
+# the driver's threshold voltage, and the round legalises it and routes both nets again.
+namespace eval slew_drivers {
+  variable repeater_cell BUFx4f_ASAP7_75t_
+  # within this share of the path's length of its middle, a point off the macros on the path is taken
+  variable middle_share 0.167
+}
+source $::env(TOP_FLOW_DIR)/clock_repeaters.tcl
+
+# The point nearest x y that lies outside every macro box, moving along one axis only.
+proc slew_drivers::off_macros { boxes x y } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set moves [list [list [expr { $x0 - 1 }] $y [expr { $x - $x0 }]] [list [expr { $x1 + 1 }] $y [expr { $x1 - $x }]] \
+        [list $x [expr { $y0 - 1 }] [expr { $y - $y0 }]] [list $x [expr { $y1 + 1 }] [expr { $y1 - $y }]]]
+      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
+      return [off_macros $boxes $x $y]
+    }
+  }
+  return [list $x $y]
+}
+
+# The node list of the path from source to target.
+proc slew_drivers::path_nodes { previous source target } {
+  set path [list $target]
+  set node $target
+  while { $node ne $source } {
+    set node [dict get $previous $node]
+    set path [linsert $path 0 $node]
+  }
+  return $path
+}
+
+proc slew_drivers::repeat_nets { pin_names } {
+  variable repeater_cell
+  variable middle_share
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [clock_repeaters::macro_boxes]
+  set nets {}
+  foreach pin_name $pin_names {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set inserted 0
+  dict for {net_name over} $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getBTerms]] } {
+      utl::warn FLW 1083 "$net_name: it has a port or no cell driver, so no repeater is put on it"
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      utl::warn FLW 1083 "$net_name: it has no routed wire, so no repeater is put on it"
+      continue
+    }
+    set graph [clock_repeaters::wire_graph [$net getWire]]
+    lassign $graph nodes edges
+    set source [clock_repeaters::term_node $graph $driver]
+    lassign [clock_repeaters::shortest_paths $edges $source] distance previous
+    set far ""
+    set far_distance -1
+    foreach iterm $over {
+      set node [clock_repeaters::term_node $graph $iterm]
+      if { ![dict exists $distance $node] } {
+        utl::error FLW 1084 "$net_name: the routed wire does not reach\
+          [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      if { [dict get $distance $node] > $far_distance } {
+        set far $node
+        set far_distance [dict get $distance $node]
+      }
+    }
+    set path [path_nodes $previous $source $far]
+    set half [expr { $far_distance / 2.0 }]
+    # the path's middle, and the first node past it
+    set beyond ""
+    for { set i 1 } { $i < [llength $path] } { incr i } {
+      set node [lindex $path $i]
+      if { [dict get $distance $node] >= $half } {
+        lassign [lindex $path [expr { $i - 1 }]] x0 y0
+        lassign $node x1 y1
+        set start [dict get $distance [lindex $path [expr { $i - 1 }]]]
+        set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+        set t [expr { $length ? ($half - $start) / $length : 0.0 }]
+        set mid_x [expr { round($x0 + $t * ($x1 - $x0)) }]
+        set mid_y [expr { round($y0 + $t * ($y1 - $y0)) }]
+        set beyond $node
+        break
+      }
+    }
+    set on_path [clock_repeaters::middle $distance $previous $source $far $boxes]
+    if { [llength $on_path] && abs([lindex $on_path 2] - $half) <= $middle_share * $far_distance } {
+      lassign $on_path x y at
+      set where "on its route"
+      # the first node at or past the point taken
+      foreach node $path {
+        if { [dict get $distance $node] >= $at } {
+          set beyond $node
+          break
+        }
+      }
+    } else {
+      lassign [off_macros $boxes $mid_x $mid_y] x y
+      set where [format "off the macro under its route's middle (%.2f %.2f um)" [expr { $mid_x / double($dbu) }] \
+        [expr { $mid_y / double($dbu) }]]
+    }
+    # the loads whose path from the driver passes the node beyond the point
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set node [clock_repeaters::term_node $graph $iterm]
+      if { ![dict exists $distance $node] } {
+        utl::error FLW 1084 "$net_name: the routed wire does not reach\
+          [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      while { $node ne $source && $node ne $beyond } {
+        set node [dict get $previous $node]
+      }
+      if { $node eq $beyond } {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if { ![llength $loads] } {
+      utl::error FLW 1085 "$net_name: no load lies past its route's middle"
+    }
+    set load_count [expr { [llength [$net getITerms]] - 1 }]
+    set master [[$driver getInst] getMaster]
+    if { ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
+      set vt R
+    }
+    set name slew_repeater_$inserted
+    insert_buffer -buffer_cell $repeater_cell$vt -net $net_name -load_pins $loads \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name $name \
+      -net_name ${name}_net
+    incr inserted
+    utl::info FLW 1086 [format "%s: %.1f um routed to its farthest pin over the limit; %s put at %.2f %.2f um %s,\
+      driving %d of its %d loads" $net_name [expr { $far_distance / double($dbu) }] $name \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $where [llength $loads] $load_count]
+  }
+  utl::info FLW 1087 "$inserted slew repeaters put at their routes' middles"
+}
+
+slew_drivers::repeat_nets [slew_drivers::run $::env(SLEW_MARGIN)]

@@ -111,8 +111,9 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 # FOURTH ECO ROUND
 # The repair times every net of a routed level by wire load models (EST-0027), so on run T18 the third round
 # left u_link0.cfg_stage[2]/D at 0.369 ns and u_link3.mbist_fail[0]/D at 0.330 ns of slew at SS, each behind a
-# BUFx2 on a long routed net. The fourth round sizes those drivers on the third round's extracted parasitics
-# (slew_drivers.tcl) and repairs nothing else.
+# BUFx2 on a long routed net. The fourth round sizes those drivers on the third round's extracted parasitics,
+# puts a repeater at the middle of the routed path of each net whose slew no driver size mends
+# (slew_drivers.tcl), and repairs nothing else.
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco4
 
 $(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slew_drivers.tcl

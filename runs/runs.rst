@@ -155,6 +155,9 @@ Their record is "S15, T31 to T33: the release 1.2 rebuild stopped, and the
 south band". T32's routed base also served for IR checks with the grid laid
 again, which found the top over its share of drop on the whole-strap feed
 points and led to the nine-pair mesh and the row-end straps; their record
-is "T32: IR drop at the pads and at the rows' ends".
+is "T32: IR drop at the pads and at the rows' ends". A round run by hand on T32's fifth
+round with the slew step of 1692ec7, which puts a repeater at the middle of
+each long net's routed path, passed sign-off's ``electrical`` and ``slack``
+(record "T32: slew repeaters on the routes round the slices").
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -16,10 +16,11 @@ set slice_pin_groups {
 # The least and the most transition in ps that the top gives a slice input, by group and corner. A mode's
 # views time setup at the most and hold at the least. Each most is the slowest edge of its group on any slice
 # of run T24 plus 10%, in steps of 5 ps and at most the kit's limit of 320 ps. The least is a floor below
-# every edge that the top gives, and for clk 10% below its sharpest, so that each slice's clock latency in
-# the views stays near the flat figure.
+# every edge that the top gives, and for clk 10% below the sharpest edge of the top's tree, taken on run T32's
+# sixth round (29.2 ps at SS, 24.0 at TT, 21.8 at FF, each a BUFx12 beside the pin) and rounded down to 5 ps,
+# so that each slice's clock latency in the views stays near the flat figure.
 set slice_transitions {
-  clk         {slow {45 105} typical {35 95} fast {30 95}}
+  clk         {slow {25 105} typical {20 95} fast {15 95}}
   rst_n       {slow {8 305} typical {5 265} fast {4 245}}
   desc        {slow {8 320} typical {5 230} fast {4 165}}
   cfg         {slow {8 260} typical {5 215} fast {4 195}}

@@ -854,7 +854,7 @@ insertion delay of a real ``clk`` edge.
 ===========  ==========================================  ==========  ==========  ==========
 Group        Slice inputs                                SS, ps      TT, ps      FF, ps
 ===========  ==========================================  ==========  ==========  ==========
-clock        ``clk``                                     45 to 105   35 to 95    30 to 95
+clock        ``clk``                                     25 to 105   20 to 95    15 to 95
 reset        ``rst_n``                                   8 to 305    5 to 265    4 to 245
 descriptor   ``desc_valid``, ``desc_op``, ``desc_data``  8 to 320    5 to 230    4 to 165
 config       ``cfg_params``, ``cfg_port``                8 to 260    5 to 215    4 to 195
@@ -872,8 +872,18 @@ scan in      ``scan_in``                                 8 to 245    5 to 175   
 * The lower end is a floor under every edge that the top gives, except on
   ``clk``. The slice's clock latency moves by about 0.2 ps for each ps of
   ``clk`` edge (201.3 ps at SS with an ideal edge, 213.9 ps at 45 ps), so the
-  clock's lower end stays 10% under its sharpest edge, and the views' early
-  latency stays near the flat figure.
+  clock's lower end stays 10% under the sharpest edge of the top's tree,
+  rounded down to 5 ps, and the views' early latency stays near the flat
+  figure. The sharpest edges, on run T32's sixth ECO round, are 29.2 ps at
+  SS, 24.0 ps at TT and 21.8 ps at FF, each from a ``BUFx12_ASAP7_75t_L``
+  beside the pin, the tree's only buffer.
+* The top's fourth and sixth ECO rounds hold the other pins to the contract.
+  The rounds load SS and FF only, and on run T32's sixth round no slice
+  pin's slew at TT came to more than 0.964 of its slew at SS, nor at FF to
+  more than 0.952. So each pin is held at SS to the least of its group's
+  upper end at SS, at TT over 0.97 and at FF over 0.96, less the flow's slew
+  margin of 10%. A pin over that gets a larger driver, or a repeater at the
+  middle of its net's routed path where no size serves.
 * ``scan_en`` reached the slices at the ends of the south band's buffer chain,
   at 44 to 171 ps at SS on run T23. The top's sixth ECO round drives each
   slice's ``scan_en`` pin from its own ``BUFx4_ASAP7_75t_L`` beside the pin,

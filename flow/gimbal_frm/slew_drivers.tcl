@@ -5,10 +5,10 @@
 # (43.2 fF of wire) and u_link3.mbist_fail[0]/D at 0.330 ns behind the BUFx2 wire11045 (31.9 fF).
 # This step runs as the round's own edit, ahead of its repair, on the extracted parasitics that the round read.
 # Each pin over its slew limit gets its net's driver, a buffer or an inverter, swapped for the smallest cell of
-# the same kind and threshold voltage whose slew at that pin is within the flow's slew margin. The net keeps its
-# parasitics while its driver changes, so each candidate is timed on the routed wire. The round routes again
-# every net whose cell changed size. The report's parse stops on a line it does not know (FLW-1071): run on
-# T18's report with the header patterns taken out, it stopped there.
+# the same kind and threshold voltage whose slew at that pin is within twice the flow's slew margin. The net
+# keeps its parasitics while its driver changes, so each candidate is timed on the routed wire. The round
+# routes again every net whose cell changed size. The report's parse stops on a line it does not know
+# (FLW-1071): run on T18's report with the header patterns taken out, it stopped there.
 namespace eval slew_drivers {
   variable violator_line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$}
   variable header_lines {{max slew} {Pin\s+Limit\s+Slew\s+Slack} {-+}}
@@ -69,10 +69,10 @@ proc slew_drivers::candidates { master } {
   return [lsort -real -stride 2 -index 1 $sized]
 }
 
-proc slew_drivers::run { margin_percent } {
+proc slew_drivers::run { margin_percent pins } {
   set mended 0
   set left {}
-  foreach violator [violators] {
+  foreach violator $pins {
     lassign $violator pin_name limit slew
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
@@ -85,7 +85,11 @@ proc slew_drivers::run { margin_percent } {
     set inst [get_cells -of_objects $drivers]
     set inst_name [get_full_name $inst]
     set master [get_property $inst ref_name]
-    set target [expr { $limit * (1.0 - $margin_percent / 100.0) }]
+    # A resized driver's net is routed again, and the new route can be slower: on run T32's seventh round
+    # u_slice3/scan_mode read 189.5 ps behind a BUFx24 on the old wire, against a target of 192.2 ps, and 227.9
+    # ps once routed. A size is therefore taken only within twice the margin; a net that none serves gets a
+    # repeater below.
+    set target [expr { $limit * (1.0 - 2.0 * $margin_percent / 100.0) }]
     set chosen ""
     foreach {candidate area} [candidates $master] {
       replace_cell $inst $candidate
@@ -108,6 +112,57 @@ proc slew_drivers::run { margin_percent } {
   utl::info FLW 1076 "$mended slew pins mended by their drivers' size, [llength $left] left,\
     [sta::max_slew_violation_count] pins over the limit now"
   return $left
+}
+
+# SLICE PINS
+# The slice boundary contract (specification, section Slice boundary) bounds the transition at every slice input
+# by group and corner, and the check of the final top holds every slice pin to it at SS, TT and FF. On run T32's
+# sixth round 13 slice pins were over it, among them u_slice3/desc_data[120] at 323.9 ps at SS behind an INVx1
+# with 77 um of wire, u_slice3/rst_n at 321.3 ps behind a BUFx5 with 324 um, and u_slice0/evt_ready at 157.2 ps
+# at TT against 145. The round loads SS and FF, not TT, and a pin's slew at SS bounds the others: on that round
+# no slice pin's slew at TT came to more than 0.964 of its slew at SS, nor at FF to more than 0.952. A pin is
+# therefore held at SS to the least of its group's most at SS, at TT over 0.97 and at FF over 0.96, and each
+# pin over that less the slew margin is mended as a pin over the kit's limit is. The clock, whose pins the
+# tree drives, and scan_en, which the sixth round drives from a buffer beside each pin, are left out.
+namespace eval slew_drivers {
+  variable typical_share 0.97
+  variable fast_share 0.96
+  variable contract_skipped {clk scan_en}
+}
+# The round sources this step inside a procedure, and the contract's tables are global.
+uplevel #0 [list source [file join $::env(TOP_FLOW_DIR) .. .. constraints frm_slice_boundary.tcl]]
+
+# Slice input pins over the contract's bound at SS less the margin, as {pin limit_ps slew_ps}, the limit being
+# the bound at SS.
+proc slew_drivers::slice_pins { margin_percent } {
+  variable typical_share
+  variable fast_share
+  variable contract_skipped
+  set pins {}
+  set checked 0
+  foreach slice [get_cells -filter "ref_name == frm_slice"] {
+    foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      set group [slice_pin_group $port]
+      if { $group eq "" } {
+        utl::error FLW 1088 "[get_full_name $pin] is in no group of the slice boundary contract"
+      }
+      if { $group in $contract_skipped } {
+        continue
+      }
+      set most_slow [lindex [slice_transition $group slow] 1]
+      set most_typical [lindex [slice_transition $group typical] 1]
+      set most_fast [lindex [slice_transition $group fast] 1]
+      set bound [expr { min($most_slow, $most_typical / $typical_share, $most_fast / $fast_share) }]
+      set slew [get_property $pin slew_max]
+      incr checked
+      if { $slew > $bound * (1.0 - $margin_percent / 100.0) } {
+        lappend pins [list [get_full_name $pin] $bound $slew]
+      }
+    }
+  }
+  utl::info FLW 1093 "[llength $pins] of $checked slice pins over their contract bound at SS less the margin"
+  return $pins
 }
 
 # ROUTE REPEATERS
@@ -136,7 +191,8 @@ proc slew_drivers::off_macros { boxes x y } {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
-      set moves [list [list [expr { $x0 - 1 }] $y [expr { $x - $x0 }]] [list [expr { $x1 + 1 }] $y [expr { $x1 - $x }]] \
+      set moves [list [list [expr { $x0 - 1 }] $y [expr { $x - $x0 }]] \
+        [list [expr { $x1 + 1 }] $y [expr { $x1 - $x }]] \
         [list $x [expr { $y0 - 1 }] [expr { $y - $y0 }]] [list $x [expr { $y1 + 1 }] [expr { $y1 - $y }]]]
       lassign [lindex [lsort -integer -index 2 $moves] 0] x y
       return [off_macros $boxes $x $y]
@@ -256,10 +312,12 @@ proc slew_drivers::repeat_nets { pin_names } {
     if { ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
       set vt R
     }
-    set name slew_repeater_$inserted
+    # insert_buffer appends a number of its own to both names, so the repeater is found by its load.
     insert_buffer -buffer_cell $repeater_cell$vt -net $net_name -load_pins $loads \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name $name \
-      -net_name ${name}_net
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name slew_repeater_ \
+      -net_name slew_repeater_net_
+    set name [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+      -filter "direction == output"]]]
     incr inserted
     utl::info FLW 1086 [format "%s: %.1f um routed to its farthest pin over the limit; %s put at %.2f %.2f um %s,\
       driving %d of its %d loads" $net_name [expr { $far_distance / double($dbu) }] $name \
@@ -268,4 +326,11 @@ proc slew_drivers::repeat_nets { pin_names } {
   utl::info FLW 1087 "$inserted slew repeaters put at their routes' middles"
 }
 
-slew_drivers::repeat_nets [slew_drivers::run $::env(SLEW_MARGIN)]
+# A slice pin over the kit's limit is taken once, with the contract's lower bound.
+set slew_drivers_pins {}
+foreach violator [concat [slew_drivers::slice_pins $::env(SLEW_MARGIN)] [slew_drivers::violators]] {
+  if { ![dict exists $slew_drivers_pins [lindex $violator 0]] } {
+    dict set slew_drivers_pins [lindex $violator 0] $violator
+  }
+}
+slew_drivers::repeat_nets [slew_drivers::run $::env(SLEW_MARGIN) [dict values $slew_drivers_pins]]

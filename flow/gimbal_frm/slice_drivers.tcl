@@ -51,3 +51,7 @@ proc slice_drivers::run {} {
 }
 
 slice_drivers::run
+
+# The fifth round takes hold buffers out, which can leave a slice pin or another pin behind a longer wire, so
+# the slew step of the fourth round runs again here, on the fifth round's extracted parasitics.
+source $::env(TOP_FLOW_DIR)/slew_drivers.tcl

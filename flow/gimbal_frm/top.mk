@@ -113,10 +113,12 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 # left u_link0.cfg_stage[2]/D at 0.369 ns and u_link3.mbist_fail[0]/D at 0.330 ns of slew at SS, each behind a
 # BUFx2 on a long routed net. The fourth round sizes those drivers on the third round's extracted parasitics,
 # puts a repeater at the middle of the routed path of each net whose slew no driver size mends
-# (slew_drivers.tcl), and repairs nothing else.
+# (slew_drivers.tcl), and repairs nothing else. It holds the slices' pins to the slice boundary contract in
+# the same way.
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco4
 
-$(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slew_drivers.tcl
+$(TOP_ECO4_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slew_drivers.tcl \
+		$(TOP_DIR)/clock_repeaters.tcl $(TOP_ROOT)/constraints/frm_slice_boundary.tcl
 	$(call top_eco_round,$(TOP_VARIANT)_eco4,$(TOP_ECO3_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
 		ECO_EDIT_TCL=$(TOP_DIR)/slew_drivers.tcl ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
 	cp $(TOP_ECO3_RESULTS)/scan_chains.txt $(TOP_ECO4_RESULTS)/scan_chains.txt
@@ -135,22 +137,37 @@ $(TOP_ECO5_RESULTS)/6_final.gds: $(TOP_ECO4_RESULTS)/6_final.gds $(TOP_ECO_SCRIP
 # SIXTH ECO ROUND
 # On run T23's top the slices' scan_en pins saw 44 to 171 ps of transition at SS, at the ends of the south
 # band's buffer chain, where the slice's views assume the boundary contract's edge. The sixth round puts a
-# buffer beside each slice's scan_en pin (slice_drivers.tcl) and repairs nothing else.
+# buffer beside each slice's scan_en pin (slice_drivers.tcl), runs the fourth round's slew step again after
+# the fifth round's changes, and repairs hold on the fifth round's extracted parasitics.
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco6
 
-$(TOP_ECO6_RESULTS)/6_final.gds: $(TOP_ECO5_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slice_drivers.tcl
+$(TOP_ECO6_RESULTS)/6_final.gds: $(TOP_ECO5_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS) $(TOP_DIR)/slice_drivers.tcl \
+		$(TOP_DIR)/slew_drivers.tcl $(TOP_DIR)/clock_repeaters.tcl $(TOP_ROOT)/constraints/frm_slice_boundary.tcl
 	$(call top_eco_round,$(TOP_VARIANT)_eco6,$(TOP_ECO5_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
-		ECO_EDIT_TCL=$(TOP_DIR)/slice_drivers.tcl ECO_REPAIR_HOLD=0 ECO_REPAIR_SETUP=0)
+		ECO_EDIT_TCL=$(TOP_DIR)/slice_drivers.tcl ECO_REPAIR_SETUP=0)
 	cp $(TOP_ECO5_RESULTS)/scan_chains.txt $(TOP_ECO6_RESULTS)/scan_chains.txt
 
+# SEVENTH ECO ROUND
+# Detailed routing moves wires that no edit touched, and a short hold path then changes by as much as its
+# wire: on run T32 a round with the slew step and hold repair after the sixth left u_link1.slice_cfg_params[41]
+# 1.5 ps short of hold at FF, where the sixth had left 8.6 ps, because the route of its start point's output
+# came out 3.6 fF lighter. The seventh round repairs hold alone on the sixth round's extracted parasitics, so
+# that the last route changes only the few nets that this repair touches.
+TOP_ECO7_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco7
+
+$(TOP_ECO7_RESULTS)/6_final.gds: $(TOP_ECO6_RESULTS)/6_final.gds $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,$(TOP_VARIANT)_eco7,$(TOP_ECO6_RESULTS),ECO_SDC_FILE=$(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+		ECO_REPAIR_SETUP=0)
+	cp $(TOP_ECO6_RESULTS)/scan_chains.txt $(TOP_ECO7_RESULTS)/scan_chains.txt
+
 ifeq ($(TOP_ECO),1)
-TOP_FINAL = $(TOP_ECO6_RESULTS)
+TOP_FINAL = $(TOP_ECO7_RESULTS)
 else
 TOP_FINAL = $(TOP_RESULTS)
 endif
 
 top: top-base
-	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO6_RESULTS)/6_final.gds)
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(TOP_ECO7_RESULTS)/6_final.gds)
 	mkdir -p $(TOP_OUT)
 	cp $(TOP_FINAL)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_FINAL)/6_final.gds $(TOP_OUT)/final.gds
@@ -171,5 +188,5 @@ top-picture: $(TOP_OUT)/final.odb
 # Everything that reads the final top reads the repaired one.
 ifeq ($(TOP_ECO),1)
 scan-flush-final handoff-top handoff-top-abstract handoff-top-views handoff-top-sdc handoff-top-pins flat-timing \
-	clock-levels: private TOP_RESULTS = $(TOP_ECO6_RESULTS)
+	clock-levels: private TOP_RESULTS = $(TOP_ECO7_RESULTS)
 endif

@@ -157,7 +157,10 @@ again, which found the top over its share of drop on the whole-strap feed
 points and led to the nine-pair mesh and the row-end straps; their record
 is "T32: IR drop at the pads and at the rows' ends". A round run by hand on T32's fifth
 round with the slew step of 1692ec7, which puts a repeater at the middle of
-each long net's routed path, passed sign-off's ``electrical`` and ``slack``
-(record "T32: slew repeaters on the routes round the slices").
+each long net's routed path, passed sign-off's ``electrical`` and ``slack``;
+T32's sixth round then failed our slice boundary check, and rounds run by
+hand on it with the slew step held to the contract and hold repair passed
+it and sign-off's ``electrical`` and ``slack`` (record "T32: slew repeaters
+on the routes round the slices, and the slice boundary").
 
 Each run has a record of its own in this folder, titled by its run name.

@@ -1,6 +1,6 @@
-===================================================
-T32: slew repeaters on the routes round the slices
-===================================================
+==========================================================================
+T32: slew repeaters on the routes round the slices, and the slice boundary
+==========================================================================
 
 T32's fifth ECO round left 7 pins over sign-off's slew limit of 0.32 ns at
 SS, each behind a long routed wire that no driver size mends (record "T32:
@@ -77,5 +77,72 @@ Sign-off on the round
 
 The worst slew left, 0.318 ns, lies 2 ps under the limit and was not over
 it in the flow's report, so the step does not act on it. The other checks
-were not run on this round. The step is in the tree from commit 1692ec7,
-the commit of the release 1.2 rebuild.
+were not run on this round. The step is in the tree from commit 1692ec7.
+
+The slice boundary on the sixth round
+=====================================
+
+The sixth round (slice drivers, ``base_eco6r6``) then ran on this round
+with the settings of its make rule, at 3 threads, from 19:10 to 20:14.
+``scripts/slice_boundary.tcl`` on it, at each corner against the contract
+of 1692ec7, failed at all three corners:
+
+* 13 pins over the contract's upper ends, among them at SS
+  ``u_slice3/desc_data[120]`` at 323.9 ps (against 320) behind an INVx1
+  with 77 um of wire, ``u_slice3/rst_n`` at 321.3 ps (305) behind a BUFx5
+  with 324 um, ``u_slice3/cfg_params[57]`` at 308.8 ps (260) and
+  ``u_slice0/scan_in[4]`` at 308.1 ps (245) behind a lockup latch, and at TT
+  ``u_slice0/evt_ready`` at 157.2 ps (145);
+* the clock pins of slices 0 and 1 under the contract's floor: 32.4 and
+  30.7 ps at SS against 45, each from a BUFx12 within 25 um of the pin.
+
+Sign-off's slack on the sixth round passed (setup +5.2 ps, hold +3.8 ps).
+The rebuild of 1692ec7, which had reached the top's clock tree stage, was
+stopped at 20:35 for this.
+
+The contract in the slew step
+=============================
+
+On that round no slice pin's slew at TT came to more than 0.964 of its slew
+at SS, nor at FF to more than 0.952 (all 844 pins). The slew step now also
+takes each slice pin whose slew at SS lies over the least of its group's
+upper end at SS, at TT over 0.97 and at FF over 0.96, less the slew margin,
+leaving out ``clk`` and ``scan_en``. Three rounds ran by hand on the sixth,
+each at 12 threads:
+
+* ``base_eco7c`` (20:23 to 20:42), the slew step with a driver size taken
+  within the slew margin: 42 of 844 slice pins were taken; 30 were mended
+  by size and 12 repeaters were placed; 85 nets were routed again. The
+  slice boundary check passed at SS and TT and failed at FF on one pin:
+  ``u_slice3/scan_mode`` at 219.3 ps against 205, whose driver the step had
+  swapped from BUFx16f to BUFx24 at 189.5 ps on the old wire (target 192.2
+  ps) and which read 227.9 ps at SS once routed. Sign-off's ``electrical``
+  passed and ``slack`` failed on one hold endpoint at FF, -1.5 ps on
+  ``u_link1.cfg_stage[41]`` to ``u_link1.slice_cfg_params[41]``, which had
+  8.6 ps on the sixth round: the route of the start point's output came
+  out 3.6 fF lighter.
+* ``base_eco7d`` (20:48 to 21:12), with a size taken only within twice the
+  margin and hold repair on: 27 pins mended by size, 14 repeaters, 5 hold
+  buffers for 4 endpoints, 95 nets routed again. The slice boundary check
+  passed at every corner; ``electrical`` passed, and ``slack`` failed on the
+  same endpoint at -1.5 ps, which the repair had not seen under its margin
+  on the sixth round's parasitics.
+* ``base_eco8h`` (21:15 to 21:34) on ``base_eco7d``, hold repair alone: the
+  flow read that endpoint at -1.5 ps, as sign-off did; 2 hold buffers, 6
+  nets routed again. The slice boundary check passed at every corner, and
+  sign-off's ``electrical`` and ``slack`` passed, with setup +5.4 ps at SS
+  and hold +3.9 ps at FF.
+
+On ``base_eco7d`` the closest pins to the contract were ``u_slice2/clk`` at
+101.5 ps at SS (against 105), ``u_slice3/scan_en`` at 14.2 ps at FF (15),
+which no step touches, and ``u_slice1/scan_mode`` at 170.3 ps at FF (205).
+
+From these rounds commit 7725c0d, the commit of the release 1.2 rebuild,
+takes the contract's pins into the slew step, sizes a driver only within
+twice the margin, runs the slew step and hold repair in the sixth round
+after the slice drivers, and adds a seventh round that repairs hold alone.
+The contract's clock floor is 10% under the sharpest clock edge of the
+sixth round above (29.2 ps at SS, 24.0 at TT, 21.8 at FF), rounded down to
+5 ps: 25, 20 and 15 ps. T32's rounds here ran in that order in effect but
+not as one make run: the slew step with the contract ran after the sixth
+round's slice drivers, not in the fourth round.

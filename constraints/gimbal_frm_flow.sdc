@@ -54,8 +54,17 @@ set_load 8 [get_ports {rec_valid rec_data[*]}]
 # at_mean_arrival comes with the sign-off command, found through PATH.
 set signoff_command [exec readlink -f [lindex [auto_execok signoff] 0]]
 source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
-set clk_reference [at_mean_arrival clk]
-set tck_reference [at_mean_arrival tck]
+# Flat timing of both levels (scripts/flat_design.tcl) reads the slices' registers as well, which
+# at_mean_arrival would count, and names the slices in flat_slice_instances. The ports are then timed from the
+# register nearest the mean of the top's own registers, as in the top's own timing, which reads each slice
+# as a macro.
+if {[info exists ::flat_slice_instances]} {
+  set clk_reference [flat_top_mean_arrival clk $::flat_slice_instances]
+  set tck_reference [flat_top_mean_arrival tck $::flat_slice_instances]
+} else {
+  set clk_reference [at_mean_arrival clk]
+  set tck_reference [at_mean_arrival tck]
+}
 
 # DESCRIPTOR PORTS
 set desc_budget 380

@@ -45,6 +45,43 @@ if {[llength $bare]} { fail "[llength $bare] connected drivers have no parasitic
 set partial [expr {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count] ? $count : 0}]
 
 # CONSTRAINTS
+# The top's SDC times its ports from the register nearest the mean clock arrival of the top's own
+# registers, the slices being macros there. Read flat, the slices' registers would move that mean: on run
+# T32's last round the reference became u_slice0/u_pipeline/read_op[173] at SS, and the ports' paths lost
+# about 20 ps against the top's own timing. So the slices' registers are left out of the mean here, as the
+# sign-off command's at_mean_arrival leaves out a macro, and the register is ranked the same way.
+proc flat_top_mean_arrival {clock slices} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own {}
+  dict for {pin corners} $pins {
+    set instance [get_full_name [$pin instance]]
+    set inside 0
+    foreach slice $slices {
+      if {[string first "$slice/" $instance] == 0} { set inside 1 }
+    }
+    if {!$inside} { dict set own $pin $corners }
+  }
+  if {![dict size $own]} { return [list -clock $name] }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners { dict lappend times $corner $time }
+  }
+  set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { fail "no register of the top's own takes $name upright" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  return [list -clock $name -reference_pin $pin]
+}
+set ::flat_slice_instances $slices
 set ::clock_tree_built 1
 read_sdc [file join $project constraints gimbal_frm_$mode.sdc]
 

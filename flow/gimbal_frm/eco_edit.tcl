@@ -19,3 +19,4 @@ source $::env(TOP_FLOW_DIR)/clock_repeaters.tcl
 clock_repeaters::run
 clock_repeaters::macro_feeds
 source $::env(ECO_SDC_FILE)
+source_env_var_if_exists ECO_MARGINS_TCL

@@ -49,9 +49,11 @@ TOP_ECO ?= 1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gimbal_frm/$(TOP_VARIANT)_eco
 # The ECO repairs slew with the slice's margin of 10%, over the Liberty limits that sign-off holds. A cell that
 # its repair swaps to another Vt keeps its wires, and a touched net keeps its base guides where its pins allow.
-TOP_ECO_SETTINGS = SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1 ECO_KEEP_BASE_GUIDES=1
+TOP_ECO_SETTINGS = SLEW_MARGIN=10 ECO_KEEP_SWAPPED_WIRES=1 ECO_KEEP_BASE_GUIDES=1 \
+	ECO_MARGINS_TCL=$(TOP_DIR)/slice_hold_margins.tcl
 TOP_ECO_SCRIPTS = $(TOP_ROOT)/flow/scripts/eco.tcl $(TOP_ROOT)/flow/scripts/eco_route.tcl \
-	$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc $(TOP_ROOT)/constraints/gimbal_frm_flow.sdc
+	$(TOP_ROOT)/constraints/gimbal_frm_eco.sdc $(TOP_ROOT)/constraints/gimbal_frm_flow.sdc \
+	$(TOP_DIR)/slice_hold_margins.tcl
 
 # One ECO round: $(1) its flow variant, $(2) the routed results it starts from, $(3) further settings.
 define top_eco_round

@@ -10,6 +10,8 @@ source $::env(ECO_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
+# A level's own margins for the round's repairs, after its SDC and on its parasitics
+source_env_var_if_exists ECO_MARGINS_TCL
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report { stage } {

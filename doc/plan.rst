@@ -897,3 +897,17 @@ slice, on which the top was built and is signed off, are written the same way
 with an ideal clock. The hand-off's views are written at the contract, and our
 own check holds the final top to it at every corner. Flat timing of both
 levels reads the real edges and covers what the views leave out.
+
+* The flow's views take the slice's clock as ideal and hold only the late
+  clock-to-output. A slice behind a slow ``clk`` edge therefore captures its
+  inputs later than its view says, and its outputs change earlier: on run
+  T32 flat timing read hold at FF 24.2 ps under the views into ``u_slice2``,
+  behind a 90.5 ps edge, and 7.8 ps under them out of ``u_slice0``. The top's
+  ECO rounds repair hold with 8 ps of hold uncertainty at each slice's
+  ``clk`` pin plus 0.28 ps for each ps of the edge that the routed top gives
+  it, and an early derate of 0.90 on the slices' own arcs. The sign-off
+  modes keep the uncertainty and derates of section Clocks and timing.
+* Flat timing times the top's ports from the register nearest the mean
+  clock arrival of the top's own registers, as the top's own timing does,
+  where each slice is a macro; read flat, the slices' registers would move
+  that mean.

@@ -160,7 +160,8 @@ round with the slew step of 1692ec7, which puts a repeater at the middle of
 each long net's routed path, passed sign-off's ``electrical`` and ``slack``;
 T32's sixth round then failed our slice boundary check, and rounds run by
 hand on it with the slew step held to the contract and hold repair passed
-it and sign-off's ``electrical`` and ``slack`` (record "T32: slew repeaters
-on the routes round the slices, and the slice boundary").
+it and sign-off's ``electrical`` and ``slack``; flat timing of that top
+failed, and a hold round with the slices' hold margins passed it (record
+"T32: slew repeaters, the slice boundary and flat timing").
 
 Each run has a record of its own in this folder, titled by its run name.

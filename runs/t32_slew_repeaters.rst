@@ -1,6 +1,6 @@
-==========================================================================
-T32: slew repeaters on the routes round the slices, and the slice boundary
-==========================================================================
+=======================================================
+T32: slew repeaters, the slice boundary and flat timing
+=======================================================
 
 T32's fifth ECO round left 7 pins over sign-off's slew limit of 0.32 ns at
 SS, each behind a long routed wire that no driver size mends (record "T32:
@@ -146,3 +146,52 @@ sixth round above (29.2 ps at SS, 24.0 at TT, 21.8 at FF), rounded down to
 5 ps: 25, 20 and 15 ps. T32's rounds here ran in that order in effect but
 not as one make run: the slew step with the contract ran after the sixth
 round's slice drivers, not in the fourth round.
+
+Flat timing on the last round
+=============================
+
+``make flat-timing`` (both final netlists in sta, the top's SPEF and the
+slice's for each copy, one mode and corner a run) on ``base_eco8h`` failed:
+
+* setup at SS in ``func`` and ``bist``, -14.6 ps on ``rec_ready`` to
+  ``u_output.data[0][7]``, where sign-off's views read +5.4 ps. Read flat,
+  the slices' registers counted in the mean clock arrival, and the ports were
+  timed from ``u_slice0/u_pipeline/read_op[173]`` at 610.8 ps, where the
+  top's capture register is clocked at 504.2 ps.
+* hold at FF across the slice boundary, -4.6 ps on
+  ``u_link2.slice_cfg_params[34]`` to ``u_slice2/config_q[34]`` and -3.9 ps
+  on ``u_slice0``'s ``fail_address[16]`` to ``u_link0.mbist_address[16]``,
+  where the views read +19.6 ps and +3.9 ps (the top's sign-off script
+  with a ``report_checks`` to those pins). ``u_slice2/clk`` sees 90.5 ps of
+  edge at FF, and the slice's latency grows by about 0.28 ps for each ps of
+  edge, so it captures 24 to 25 ps later than its ideal-clock view; the
+  view's clock-to-output is the late one, 7.7 ps over the flat early path.
+
+``make clock-levels`` on ``base_eco9m`` (below) reads the slices' registers 349 to
+403 ps on average at FF, against 355 ps for the top's flops.
+
+Two changes followed, in commit 5af7cf6, the commit of the release 1.2
+rebuild:
+
+* Flat timing takes the ports' register from the top's own registers, ranked
+  as the sign-off command's ``at_mean_arrival`` ranks them. On
+  ``base_eco8h`` at SS in ``func`` the reference became
+  ``u_link3.slice_cfg_params[36]``, and setup read +5.1 ps.
+* The ECO rounds' hold repair and hold recovery take each slice's inputs
+  with a hold uncertainty at its ``clk`` pin of 8 ps plus 0.28 ps for each
+  ps of its routed edge at the worst loaded corner, and the slices' arcs
+  with an early derate of 0.90 (``flow/gimbal_frm/slice_hold_margins.tcl``).
+
+``base_eco9m``, a hold round with these margins on ``base_eco8h`` (22:08 to
+22:33 at 12 threads), took the slices' ``clk`` edges as 32.4, 30.7, 101.5
+and 66.6 ps and their hold uncertainty as 17.1, 16.6, 36.4 and 26.7 ps; the
+flow read hold -9.9 ps before its repair, which put 127 hold buffers for 104
+endpoints. On the routed round:
+
+* flat timing passed in every mode and corner: setup +5.1 ps at SS, hold
+  +4.9 ps at FF (``shift``), and across the slice boundary setup +62.8 ps
+  and hold +7.0 ps at FF;
+* the slice boundary check passed at every corner;
+* sign-off's ``electrical`` and ``slack`` passed, setup +5.4 ps and hold
+  +5.1 ps.
+

@@ -195,3 +195,24 @@ endpoints. On the routed round:
 * sign-off's ``electrical`` and ``slack`` passed, setup +5.4 ps and hold
   +5.1 ps.
 
+
+A whole sign-off run on the last round
+======================================
+
+``signoff run`` on ``base_eco9m`` (``-j 3``, 23:00 to 23:55), with a copy of
+the top's configuration that names the round's database, and the feed
+points of the nine-pair mesh, which T32 does not have:
+
+* 27 checks passed, among them ``slack`` (84 of 84), ``electrical`` (25 of
+  25), ``drc``, ``lvs``, ``routing``, ``gatesim``, ``mutants``, ``clocks``,
+  ``crossings`` and ``bench``.
+* ``goals`` failed on the die area alone (62,494 um2 against at most
+  49,400), as listed in ``signoff/pending``.
+* ``ir`` could not run: ``['M9', 34.175, 6.155] lies on no wire of VDD``,
+  since the sources are the nine-pair mesh's.
+* ``record`` had no row for the trial's name.
+
+``make scan-flush-top`` on the round's database and chain order passed: 40
+of 40 chains shift as ordered, 14,133 scan flops on the chains. The round
+has 27,547 placed cells. Its hold-buffer share, the top's IR drop on the new
+mesh and our other checks were not measured on it.

@@ -2,7 +2,7 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
 endif
 # Flow threads at both levels, pinned so that a build repeats exactly.
-NUM_CORES = 12
+NUM_CORES = 14
 BUILD = $(CURDIR)/build
 # A kept build folder is judged by content: each committed file whose content the folder's record holds takes
 # back the date recorded with it, so that a new checkout redoes only the stages whose inputs changed.

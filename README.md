@@ -20,7 +20,7 @@ On main since release 1.1, not yet released:
 * The top's sign-off sources feed each bump only on the M9 straps of its net that lie wholly under its pad, where 112 of release 1.1's 336 VDD points lay outside their pads. On those points alone (224 on VDD) T32's routed base dropped 2.14% on VDD against the top's 2.0%, at a clock buffer at the end of rows that ran 10.6 um past their last VDD stack beside event memory 1. The M8 and M9 mesh now has nine pairs to a bump pitch, so that every pad covers three straps of its own net (336 points on each net), and `flow/gimbal_frm/row_end_straps.tcl` adds an M7 strap wherever rows end more than 5.4 um past their net's last stack (14 straps). On T32's base with both, VDD read 1.53% and VSS 1.88% (record "T32: IR drop at the pads and at the rows' ends"); no routed top with them has been signed off yet. The integration notes describe the mesh as built, and `make power-sources-check` holds the sources to it.
 * The interface and the specification state edge counts after asynchronous events, the TAP's update edges, which drops a `DROPSN` read counts, the edges of a port's error register and a tenant unit's response FIFO, and when port 0 closes for tenant responses.
 * The slice was laid out again with the new pipeline (run S14, record "S13, S14 and T30: configuration writes, the TAP's update edge and the feeds"). Its whole `signoff` run ends SIGNOFF PASS, with setup +27.2 ps at SS, hold +10.0 ps at FF and 13,552 cells at synthesis, and `runs/signoff.csv` holds its figures. Its ECO round now routes again in a new openroad run when the detailed route stops on a pin without an access point, as the top's rounds do. No top with these changes has yet reached a sign-off run; T32, on the tree of T30, reached its third ECO round (below).
-* The flow runs at 12 threads at both levels (`NUM_CORES` in the Makefile), where release 1.1 ran at 8.
+* The flow runs at 14 threads at both levels (`NUM_CORES` in the Makefile), where release 1.1 ran at 8.
 * The top's global-route stage repairs setup alone; hold is repaired after the tree and in the first ECO round, on the extracted layout (`flow/gimbal_frm/route_layers.tcl`). On T30's tree the global route then leaves 3,367 hold buffers, 6.7% of the cell area, where the stage's own hold repair had left 5,496 (10.4%), and the base's detailed route ends clean after 31 iterations, where it had held its last violations under the M7 straps of the south band for over an hour (runs T31 and T32, record "S15, T31 to T33: the release 1.2 rebuild stopped, and the south band").
 * With hold left to the ECO rounds, T32's first round routed to hold misses at sign-off of up to 14.0 ps at FF. The second round now repairs hold as well as setup and slew, and the third setup as well as slew, on the extracted parasitics of the round before. On T32 the second round inserted 245 hold buffers, and after the third every sign-off timing check passed, with setup +5.3 ps and hold +4.2 ps (`signoff run --only slack`; record "T32: the ECO rounds and the top's hold"). Each round also takes up, before it routes, the nets that stopped the round before it at a pin without an access point: `u_reset.close_history[1]/SE` stopped each of T32's first three rounds.
 * A whole `signoff run` on T32's fifth ECO round passed 26 checks, among them slack, DRC and LVS, and failed `electrical` on slew: 7 pins over 0.32 ns at SS, the worst `u_link3.mbist_fail[1]$_DFF_P_/D` at 0.430 ns, each behind a long routed wire across a slice that no driver size mends (record "T32: the ECO rounds and the top's hold"). A top net crosses a slice only on M7, which runs north-south, so these nets run round the slices through the bands. The fourth ECO round now puts a repeater at the middle of each such net's routed path, off the macros, and moves the loads past it behind it (`flow/gimbal_frm/slew_drivers.tcl`). A round with it on T32's fifth put 6 repeaters and routed clean, and sign-off's `electrical` then passed with the worst slew at 0.318 ns at SS, and `slack` with setup +5.3 ps and hold +4.2 ps.

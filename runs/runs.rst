@@ -61,6 +61,9 @@ S15   frm_slice  96f5c20  GDS, sign-off   +27.2 (so)   0         +10.0 (so)  0  
 T31   top        96f5c20  detailed route  -5.8         \-        +4.3        0         2    \-
 T32   top        91884ca  3rd ECO round   +5.3 (so)    0         +4.2 (so)   0         0    \-
 T33   top        f817100  detailed route  +0.2         \-        -128.4      0         1    \-
+S16   frm_slice  712b535  GDS, sign-off   +27.2 (so)   0         +10.0 (so)  0         0    2,172
+T34   top        712b535  1st ECO round   -32.1        \-        -118.7      0         1    \-
+T34b  top        712b535  detailed route  \-           \-        \-          0         548  \-
 ====  =========  =======  ==============  ===========  ========  ==========  ========  ===  ========
 
 (so) is sign-off's own figure on the extracted layout. S02 ran the flow of
@@ -163,5 +166,16 @@ hand on it with the slew step held to the contract and hold repair passed
 it and sign-off's ``electrical`` and ``slack``; flat timing of that top
 failed, and a hold round with the slices' hold margins passed it (record
 "T32: slew repeaters, the slice boundary and flat timing").
+
+S16 and T34 are the release 1.2 rebuild of 712b535, from a fresh clone into
+an empty build folder at 14 threads. S16 repeats S14's layout and figures,
+and its ``signoff run --release`` ends SIGNOFF PASS. T34's figures are
+those of its routed base in the flow's SDC, before the rounds' repair, and
+the marker its base's detailed route left; it was stopped in its first ECO
+round's detailed route. T34b is T34's global route with an M3 keep-out
+under the slices' edges ahead of the detailed route, stopped at its 9th
+iteration; its DRC column counts the router's violations there. Their
+record is "S16 and T34: the release 1.2 rebuild of 712b535, to the first
+ECO round".
 
 Each run has a record of its own in this folder, titled by its run name.

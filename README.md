@@ -26,8 +26,7 @@ On main since release 1.1, not yet released:
 * A whole `signoff run` on T32's fifth ECO round passed 26 checks, among them slack, DRC and LVS, and failed `electrical` on slew: 7 pins over 0.32 ns at SS, the worst `u_link3.mbist_fail[1]$_DFF_P_/D` at 0.430 ns, each behind a long routed wire across a slice that no driver size mends (record "T32: the ECO rounds and the top's hold"). A top net crosses a slice only on M7, which runs north-south, so these nets run round the slices through the bands. The fourth ECO round now puts a repeater at the middle of each such net's routed path, off the macros, and moves the loads past it behind it (`flow/gimbal_frm/slew_drivers.tcl`). A round with it on T32's fifth put 6 repeaters and routed clean, and sign-off's `electrical` then passed with the worst slew at 0.318 ns at SS, and `slack` with setup +5.3 ps and hold +4.2 ps.
 * T32's sixth round failed our slice boundary check at every corner: 13 slice pins over the contract's upper ends (the worst `u_slice3/desc_data[120]` at 323.9 ps at SS against 320) and the clock pins of two slices under its floor (30.7 ps at SS against 45, from the tree's BUFx12 beside the pin). The slew step now also holds every slice pin to the contract, by size or by a repeater, and runs again in the sixth round after the slice drivers; the sixth round repairs hold, and a seventh round repairs hold alone on the sixth's parasitics. The contract's clock floor is 10% under the current tree's sharpest edge: 25, 20 and 15 ps at SS, TT and FF (the Gimbal-FRM specification, section Slice boundary). On T32, rounds run by hand in that way gave a top that passes the slice boundary check at every corner and sign-off's `electrical` and `slack` (setup +5.4 ps, hold +3.9 ps); the record is "T32: slew repeaters, the slice boundary and flat timing".
 * Our flat timing of both levels then failed on T32: hold at FF across the slice boundary by 4.6 ps, because the slice's flow views take an ideal clock and the late clock-to-output alone, and port setup by 14.6 ps, because read flat the slices' registers moved the mean clock arrival from which the ports are timed. The ECO rounds now repair hold with a hold uncertainty at each slice's `clk` pin that grows with the edge the routed top gives it, and an early derate on the slices' arcs (`flow/gimbal_frm/slice_hold_margins.tcl`); flat timing takes the ports' register from the top's own registers, as the top's own timing does. A hold round with the margins on T32 put 127 hold buffers, and flat timing then passed in every mode and corner (setup +5.1 ps, hold +4.9 ps), as did the slice boundary check and sign-off's `electrical` and `slack` (same record). A whole `signoff run` on that round passed 27 checks and failed the listed die-area goal, `ir`, which cannot run on T32's old mesh with the new sources, and `record`, for the trial's name.
-* A rebuild of 91884ca for release 1.2 reached the top's base detailed route, where the kernel killed it for memory (32.7 GB) while trial runs shared the machine. A rebuild of 1692ec7 was stopped in the top's clock tree stage when T32's sixth round failed the slice boundary check, and one of 7725c0d in the slice flow when T32 failed flat timing. A rebuild of 5af7cf6, from a fresh clone into an empty build folder, is under way and has not yet reached sign-off.
-* A rebuild of commit 96f5c20 for release 1.2 (runs S15 and T31) was stopped in the top's base detailed route, for the time it was taking. Its slice repeats S14, and the slice's `signoff run --release` on it ends SIGNOFF PASS.
+* Release 1.2 is not built. Rebuilds of 96f5c20, 91884ca, 1692ec7, 7725c0d and 5af7cf6 were stopped before the top's sign-off. The rebuild of 712b535, from a fresh clone into an empty build folder at 14 threads, finished the slice (run S16), whose `signoff run --release` ends SIGNOFF PASS with S14's figures. The top (run T34) reached its first ECO round, whose detailed route held its last 2 violations through its stubborn-tile iterations at about 14.5 minutes each, and was stopped there. The one marker that the top's base route held through all its iterations, as T31's and T33's did, is a via from the top M2 track of the rowless strip under a slice, whose M3 landing lies 13 nm from the slice's M3 obstruction; an M3 keep-out over those strips, added after global route (run T34b, `flow/gimbal_frm/slice_edge_keepout.tcl`, not in the flow), routed worse (record "S16 and T34: the release 1.2 rebuild of 712b535, to the first ECO round"). T32's rounds were run by hand, each by the stock flow's `run` target with the ECO scripts of commit 1692ec7, 7725c0d or 5af7cf6 and the settings that their records give, which are those of the rounds' make rules; the short shell wrapper that ran them, and T33's trial blockage script, are not in the tree.
 * The top's flow, its constraints and the slice boundary contract are otherwise those of release 1.1. The changes towards fewer hold buffers that followed it (runs S12 and T26 to T29, record "S12, T26 to T29: the top's hold buffers at their causes") reached no sign-off and stay buildable from commit f619cd9.
 
 The design is not signed off.
